@@ -1,0 +1,38 @@
+// Behavioural model of the 128x64 register file macro, one read and one write port
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // Read before write; a read of the word being written returns unknown data
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= {64{1'bx}};
+        assert (0) else $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
+      end
+      else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+    else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
