@@ -1,0 +1,472 @@
+==============================
+ITM interface specification
+==============================
+
+The block has a video input on its west edge, a video output on its east edge, a
+register ring on its south edge, and scan ports. Video runs on ``pix_clk`` at 1.05 GHz,
+one pixel per clock with no backpressure. The ring runs on ``ring_clk`` at 100 MHz,
+asynchronous to ``pix_clk``. This document says what is seen at the ports and in the
+registers, cycle by cycle where it matters, for the testbench and for integration. The
+function behind the pixels is in the specification (doc/plan.rst) and, bit for bit, in
+the reference model (model/).
+
+Clock edges are counted as the testbench counts them. An input is "sampled at edge n"
+when the rising clock edge n takes it, and an output "appears at edge n" when edge n is
+the first edge that can sample the new value.
+
+Ports
+=====
+
+=============== === ===== ========= ====== ==================================================
+port            dir width clock     edge   function
+=============== === ===== ========= ====== ==================================================
+pix_clk         in  1               SW     pixel clock, 1.05 GHz
+pix_rst_n       in  1     pix_clk   SW     pixel domain reset, active low, synchronous
+vi_valid        in  1     pix_clk   west   input pixel valid
+vi_sol          in  1     pix_clk   west   first pixel of a line, only with vi_valid
+vi_sof          in  1     pix_clk   west   first pixel of a frame, only with vi_sol
+vi_r            in  10    pix_clk   west   BT.709 code, red
+vi_g            in  10    pix_clk   west   BT.709 code, green
+vi_b            in  10    pix_clk   west   BT.709 code, blue
+vo_valid        out 1     pix_clk   east   output pixel valid
+vo_sol          out 1     pix_clk   east   first pixel of an output line
+vo_sof          out 1     pix_clk   east   first pixel of an output frame
+vo_r            out 12    pix_clk   east   PQ BT.2020 code, red, 0 when vo_valid is 0
+vo_g            out 12    pix_clk   east   PQ BT.2020 code, green, 0 when vo_valid is 0
+vo_b            out 12    pix_clk   east   PQ BT.2020 code, blue, 0 when vo_valid is 0
+ring_clk        in  1               south  ring clock, 100 MHz
+ring_rst_n      in  1     ring_clk  south  ring domain reset, active low, synchronous
+ring_in_valid   in  1     ring_clk  south  a ring byte is present
+ring_in_start   in  1     ring_clk  south  first byte of a ring frame, only with valid
+ring_in_data    in  8     ring_clk  south  ring byte
+ring_out_valid  out 1     ring_clk  south  forwarded byte present
+ring_out_start  out 1     ring_clk  south  forwarded first byte of a frame
+ring_out_data   out 8     ring_clk  south  forwarded byte, no meaning when not valid
+scan_en         in  1     (test)    south  scan shift enable, 0 in functional mode
+scan_in         in  17    (test)    south  chain inputs, [15:0] pixel, [16] ring
+scan_out        out 17    (test)    south  chain outputs, [15:0] pixel, [16] ring
+=============== === ===== ========= ====== ==================================================
+
+Both resets arrive already synchronized to their clocks by the SoC. ``vi_sol`` and
+``vi_sof`` are read only when ``vi_valid`` is 1, and ``ring_in_start`` only when
+``ring_in_valid`` is 1.
+
+Port timing
+-----------
+
+Budgets count from the mean arrival of the port's clock at the block's registers. Every
+input is driven by a BUFx4 and every output drives 4 fF.
+
+=====================================  ======  ==================  ==================
+ports                                  mode    input delay (max)   output delay (max)
+=====================================  ======  ==================  ==================
+vi_*, pix_rst_n                        func    380 ps
+vo_*                                   func                        475 ps
+ring_in_*, ring_rst_n, ring_out_*      func    4.5 ns              4.5 ns
+scan_in[15:0], scan_out[15:0]          func    476 ps              476 ps
+scan_in[16], scan_out[16]              func    5 ns                5 ns
+scan_in, scan_out                      shift   5 ns                5 ns
+=====================================  ======  ==================  ==================
+
+Minimum delays are 0. In ``func`` the last flip-flop of each chain is a functional
+register, so ``scan_out`` toggles and carries no meaning.
+
+Video input
+===========
+
+A frame is a sequence of lines. A line is W consecutive clocks with ``vi_valid`` at 1,
+the first of which has ``vi_sol`` at 1. The first line of a frame also has ``vi_sof`` at
+1. Pixels are in raster order, left to right and top to bottom. The line period T is the
+distance from one ``vi_sol`` to the next, and the block measures it from the first two
+lines of every frame.
+
+==========================================  ========  ===============  =========
+quantity                                    symbol    minimum          maximum
+==========================================  ========  ===============  =========
+active pixels per line, a multiple of 16    W         16               3,840
+line period, the same for every line of     T         W + 16           4,095
+a frame
+lines per frame                             H         1                2,160
+vertical blanking, from the last valid      Vb        max(2,000, 2T)
+pixel of a frame to the next vi_sof
+vertical blanking in linked mode            Vb        see Linked mode
+==========================================  ========  ===============  =========
+
+Every line of a frame has the same W, and ``vi_valid`` is 0 between lines. Every
+``vi_sol`` after the first of a frame comes exactly T after the one before, so the
+minimum horizontal blanking is 16 clocks. The frame height is not configured. The line
+timer ends a frame when no ``vi_sol`` has come T clocks after the last one. For line 0
+it waits max(3,889, the last measured T) clocks instead, because the frame's T is not
+known yet. A T above 3,889 is therefore legal only when the frame before had at least
+the same T.
+
+For example, the SoC's full-size input has W = 3,840, T = 3,889 and H = 2,160, with a vertical
+blanking of at least 7,778 clocks (two lines). A testbench frame of W = 64, T = 113 and
+H = 6 needs at least 2,000 clocks of vertical blanking.
+
+The last line of a one-line frame appears as if the next line had started
+max(3,889, the last measured T) after its ``vi_sol``. After a pixel reset no T has been
+measured, and 3,889 is used.
+
+Blanking below the minimum
+--------------------------
+
+A ``vi_sof`` sampled less than T + 65 clocks after the last valid pixel of the frame
+before (that is, less than T + W + 64 after its last ``vi_sol``) comes while the block
+still emits that frame's last line. It is ignored, and the whole frame it starts is
+dropped with no output.
+
+From T + 65 clocks up to the minimum, the frame is accepted and its pixels and timing are
+correct, but the curve built from the frame before may not be ready in time. If the
+``vi_sof`` is sampled before the rewrite of the curve RAM (phase 2) has started, the build
+is abandoned, the curve in use is kept for the next frame, and STATUS.SHORT_BLANK is set
+(STATUS.LINK_LATE in linked mode). The frame before is still counted in FRAME_COUNT. Its
+scene-cut result, mean and maximum are reported if the scene-cut test had finished before
+that ``vi_sof``, and otherwise those registers keep their earlier values.
+
+If the ``vi_sof`` comes after the rewrite has started, the rewrite runs to its end, with
+output reads having priority, and STATUS.SHORT_BLANK is set. The first output pixels of
+the new frame can read a mix of old and new curve words only if they come before the
+rewrite ends (the order is free). The rewrite reads the zone RAM, so zone updates of the
+new frame that come before it ends are lost, and that frame's zone sums, maxima, mean
+and scene-cut decision are undefined. With the minimum blanking none of these cases
+occurs.
+
+The block does not check the other rules. A frame that breaks one (a line shorter or
+longer than the first, a ``vi_sol`` early or late, less than 16 clocks of horizontal
+blanking) gives undefined output pixels and timing for that frame, and its statistics,
+and the curve built from them, are undefined too. The line timing and the line buffers
+restart with the next ``vi_sof``. The curve then recovers through its filter, at once on
+a scene cut.
+
+Video output
+============
+
+Output line y carries the timing of input line y+1, delayed by the post-line depth D.
+If the ``vi_sol`` of input line y+1 is sampled at edge n, output line y appears at edges
+n + D to n + D + W - 1 with ``vo_valid`` at 1, ``vo_sol`` at 1 on its first pixel and
+``vo_sof`` at 1 on the first pixel of line 0. The last line of a frame (y = H - 1) appears
+as if input line H had started T after the ``vi_sol`` of line H - 1, with the T of the
+frame. ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0 between output lines, and
+``vo_r``, ``vo_g`` and ``vo_b`` are 0 whenever ``vo_valid`` is 0.
+
+Output pixel (x, y) is computed from the 3x3 window of input pixels around (x, y), with
+the rows above the first and below the last, and the columns left of the first and right
+of the last, replaced by their neighbouring edge row or column. Its RGB is the input's
+RGB at (x, y).
+
+The latency of every pixel, from the edge that samples it at the ``vi_*`` pins to the
+edge at which it appears at the ``vo_*`` pins, is T + D. D is a constant of the design
+and includes the one clock by which input (x+1, y+1) follows input (x, y+1). The
+specification's limit is D of at most 78, so that the latency is at most 3,967 clocks
+at T = 3,889. The value of D is given by the final pipeline and is entered here at RTL
+freeze.
+
+An accepted frame is always output whole and in order, unless a pixel reset cuts it.
+No pixel of a frame started before a pixel reset appears after it.
+
+Register ring
+=============
+
+The blocks of the SoC that carry registers form a ring. The host sends frames of four
+bytes into the first block, every block forwards every byte to the next, and the last
+block's output returns to the host. A byte is transferred in every ring clock in which
+``ring_in_valid`` is 1, and ``ring_in_valid`` may drop between the bytes of a frame.
+
+=====  ===========================================================
+byte   content
+=====  ===========================================================
+0      bit 7 is 1 for a read and 0 for a write, bits 6:0 are the hop count, with ring_in_start at 1
+1      register address
+2      value bits 15:8
+3      value bits 7:0
+=====  ===========================================================
+
+Forwarding. Every byte sampled at ``ring_in_*`` at edge n appears at ``ring_out_*`` at
+edge n + 3, with the same valid and start, so the forwarding latency is 3 ring clocks.
+Byte 0 leaves with its hop count decremented by one, modulo 128, in every block. Other
+bytes leave unchanged, except bytes 2 and 3 of a read frame at its target.
+
+Target. A block whose input byte 0 has a hop count of 0 is the frame's target. In a ring
+of two mappers, hop count 0 addresses the first and hop count 1 the second. Since the
+count is consumed by position, both mappers are the same layout with no strap pins.
+
+Write. The target writes the value of bytes 2 and 3 into the register of byte 1 when
+byte 3 arrives. A write to a read-only or unused address is ignored.
+
+Read. The target captures the whole 16-bit register when byte 1 arrives, and sends it in
+bytes 2 and 3 in place of whatever the host put there. Reads have no side effects.
+
+Partial frames. A byte with ``ring_in_start`` at 1 always begins a new frame, so a frame
+cut short by a new start is abandoned. Its bytes already forwarded stay as they were, and
+no access takes place for it (a write needs its byte 3). Bytes after the fourth of a
+frame, and bytes that arrive after a ring reset before any start, are forwarded unchanged
+and cause no access.
+
+For example, a host sets CONTROL of the second mapper to 0x0001 by sending 0x01, 0x01, 0x00,
+0x01. The first mapper forwards 0x00, 0x01, 0x00, 0x01, each byte three ring clocks after
+it came in. The second mapper writes CONTROL when its byte 3 arrives and forwards 0x7F,
+0x01, 0x00, 0x01 to the host.
+
+Register map
+============
+
+Every register is 16 bits. Bits above a register's field are ignored on a write and read
+as 0.
+
+=======  ====================  ======  ========  =====================================================
+address  name                  access  reset     fields
+=======  ====================  ======  ========  =====================================================
+0x00     ID                    R       0x17E1    block identifier
+0x01     CONTROL               RW      0x0000    bit 0 LINKED, linked mode
+0x02     ZONE_WIDTH            RW      240       [11:0] zone width in pixels, below 8 stored as 8
+0x03     ZONE_HEIGHT           RW      270       [11:0] zone height in lines, 0 stored as 1
+0x04     FILTER_STRENGTH       RW      64        [8:0] weight of the new curve in 256ths, above 256
+                                                 stored as 256 (256: no filtering)
+0x05     CUT_ZONE_THRESHOLD    RW      512       [11:0] Y12 change per pixel for a zone to count as
+                                                 changed
+0x06     CUT_COUNT_THRESHOLD   RW      32        [7:0] changed zones for a scene cut
+0x07     SATURATION            RW      80        [7:0] saturation compensation, u2.6 (64 is 1.0)
+0x08     HIGHLIGHT_STRENGTH    RW      64        [7:0] highlight boost strength
+0x09     HIGHLIGHT_KNEE        RW      2048      [11:0] Y12 level above which the mask rises
+0x0A     EPSILON               RW      256       [15:0] guided filter epsilon, 0 stored as 1
+0x0B     GAIN_LOW              RW      2048      [15:0] curve gain at black, u6.10 (2.0)
+0x0C     GAIN_HIGH             RW      10240     [15:0] curve gain at the top, u6.10 (10.0)
+0x0F     COMMIT                W                 any write commits the registers 0x01 to 0x0C
+0x10     STATUS                R/W1C   0x0000    see below
+0x11     FRAME_COUNT           R       0         [15:0] accepted frames, modulo 65,536
+0x12     SCENE_CUTS            R       0         [15:0] curves built on a scene cut, modulo 65,536
+0x13     LAST_MEAN             R       0         [11:0] mean Y12 of the last frame, rounded down
+0x14     LAST_MAX              R       0         [11:0] maximum Y12 of the last frame
+0x20     HIST_INDEX            RW      0         [6:0] bin, a write starts a fetch of the bin
+0x21     HIST_OWN_HI           R       0         [7:0] bits 23:16 of the fetched own count
+0x22     HIST_OWN_LO           R       0         [15:0] bits 15:0 of the fetched own count
+0x23     HIST_PARTNER_HI       RW      0         [7:0] bits 23:16 of the partner count, held
+0x24     HIST_PARTNER_LO       W                 [15:0] a write stores {HIST_PARTNER_HI, value} as
+                                                 the partner count of bin HIST_INDEX
+0x25     LINK_GO               W                 bit 0 combined scene cut, starts the curve build
+0x26     OWN_CUT               R       0         bit 0 this block's scene-cut decision, last frame
+other                          R                 reads 0, writes are ignored
+=======  ====================  ======  ========  =====================================================
+
+A write-only register reads 0. The clamps apply when the register is written, so a read
+returns the stored value (a write of 2 to ZONE_WIDTH reads back as 8).
+
+======  ==================  ======  ================================================================
+bit     STATUS field        access  meaning
+======  ==================  ======  ================================================================
+0       COMMIT_PENDING      R       a configuration transfer is open (a commit or a reload)
+1       COMMIT_OVERRUN      W1C     sticky, a COMMIT came while a transfer was open
+2       SHORT_BLANK         W1C     sticky, a curve build was abandoned or overlapped the next
+                                    frame because of short vertical blanking
+3       LINK_LATE           W1C     sticky, in linked mode the next vi_sof came before the
+                                    build could start
+4       SCENE_CUT           R       the last curve was built on a scene cut
+5       HIST_READY          R       linked mode, the generator waits for the host's exchange
+6       ACCESS_BUSY         R       a histogram access or LINK_GO is in flight
+15:7                        R       0
+======  ==================  ======  ================================================================
+
+Writing 1 to bit 1, 2 or 3 of STATUS clears it. Other bits of the written value have no
+effect.
+
+Configuration, commit and apply
+===============================
+
+The configuration registers (0x01 to 0x0C) exist three times on the ring side and twice
+on the pixel side:
+
+* shadow registers, which ring writes change and ring reads return,
+* a staging copy, which a commit loads from the shadows and which no reset clears,
+* the pixel side's pending copy and its active copy, which the pixel path uses.
+
+A write to a configuration register always lands in its shadow, whatever else is in
+progress. A write to COMMIT, when no transfer is open, copies all shadows into the
+staging copy, marks the staging copy valid, sets COMMIT_PENDING and opens a transfer. The
+pixel side copies the staging copy into its pending copy and makes the pending copy the
+active one at the next accepted ``vi_sof``. COMMIT_PENDING clears once the set has been
+applied and the handshake has returned to idle. A COMMIT while a transfer is open sets
+COMMIT_OVERRUN and is otherwise ignored, so the shadows stay as they are and go with the
+next COMMIT.
+
+The active set changes only at an accepted ``vi_sof``, and always as a whole. It applies
+to everything done for the frame that the ``vi_sof`` starts, that is its statistics and
+scene-cut test, the curve built after it, and the processing of its output lines.
+
+Timing of a commit against ``vi_sof``. A COMMIT whose byte 3 is sampled at
+``ring_in_data`` at least 10 ring clocks before the edge that samples an accepted
+``vi_sof`` is applied at that ``vi_sof``. One whose byte 3 is sampled after that edge is
+applied at a later ``vi_sof``. In between, it is applied at that ``vi_sof`` or at the next
+one (the order is free).
+
+Read-back returns the shadows, so it can differ from the active set while writes are
+uncommitted, after a ring reset alone, and until a commit has been applied.
+
+Status and counters
+===================
+
+The pixel side sends its status to the ring side by a four-phase transfer, which replaces
+the ring side's copy of all its fields in one ring clock. A ring read returns that copy,
+so a value changed in the pixel domain reads back within 16 ring clocks. Two registers
+read in two frames can come from different transfers. HIST_OWN_HI and HIST_OWN_LO are
+consistent with each other, because they hold one fetch until the next.
+
+FRAME_COUNT counts every accepted frame when the line timer ends it, T clocks after its
+last ``vi_sol``. OWN_CUT, LAST_MEAN and LAST_MAX are updated by the frame's scene-cut
+test, and SCENE_CUT and SCENE_CUTS when the decision for the curve is taken (at the end
+of the test, or at LINK_GO in linked mode). A frame whose build is abandoned follows the
+rule of the section on blanking below the minimum. After a pixel reset the last frame's
+zone sums count as zero, so the first frame is a scene cut only if enough of its zones
+exceed the threshold on their own.
+
+SHORT_BLANK and LINK_LATE are events in the pixel domain. Each is carried by the next
+status transfer and sets its sticky bit on the ring side. COMMIT_OVERRUN is set on the
+ring side directly. A sticky bit stays set until a STATUS write clears it, or a ring
+reset.
+
+Linked mode
+===========
+
+Two mappers that carry the two halves of one 8K frame must build the same curve, or the
+picture would show a seam at column 3,840. In linked mode (CONTROL.LINKED at 1 in the
+active set) each mapper waits after its scene-cut test, and the host adds each mapper's
+histogram to the other's over the ring. Both generators then build from the same 128
+counts and the same scene-cut decision.
+
+The host's sequence for each frame is:
+
+1. Wait until STATUS.HIST_READY is 1 in both mappers. It is set about 290 pixel clocks
+   after the line timer has ended the frame, so at most T + 300 clocks after the last
+   ``vi_sol``.
+2. Read OWN_CUT of both mappers.
+3. For every bin b from 0 to 127, in each mapper, write b to HIST_INDEX and, once
+   STATUS.ACCESS_BUSY is 0, read HIST_OWN_HI and HIST_OWN_LO. Then write the other
+   mapper's count to HIST_PARTNER_HI and HIST_PARTNER_LO.
+4. Write LINK_GO to both mappers with bit 0 set to the OR of the two OWN_CUT bits.
+
+A histogram fetch, a partner store and LINK_GO each complete within 10 ring clocks after
+their byte 3 is sampled at ``ring_in_data``, and STATUS.ACCESS_BUSY is 1 until then. The
+fetched count is in HIST_OWN_HI and HIST_OWN_LO once ACCESS_BUSY reads 0. A write to
+HIST_INDEX, HIST_PARTNER_LO or LINK_GO while ACCESS_BUSY is 1 is ignored. A host whose
+next such frame to the same block has its byte 3 at least 10 ring clocks after the last
+one never finds the block busy. The pixel side serves the accesses only while HIST_READY
+is 1. At other times a fetch returns 0 (HIST_OWN_HI and HIST_OWN_LO read 0), and a
+partner store and LINK_GO are dropped.
+
+LINK_GO clears HIST_READY and starts the build, whose phase 1 sums the own and the partner
+count of each bin. The deadline is that byte 3 of LINK_GO is sampled at ``ring_in_data``
+at least 1,000 pixel clocks (about 0.95 us) before the next ``vi_sof`` is sampled. The
+curve is then complete before the next frame's first output pixel. If the next
+``vi_sof`` comes while the block still waits, or before the build can start, the build is
+abandoned, HIST_READY clears, the curve is kept and STATUS.LINK_LATE is set.
+
+The exchange takes ten ring frames per bin for the two mappers (two index writes, four
+reads and four partner writes), so 1,280 frames and at least 5,120 ring clocks (51.2 us,
+about 53,800 pixel clocks). The minimum vertical blanking in linked mode, counted from
+the last valid pixel, is therefore T - W + 300 clocks to HIST_READY, plus the host's
+exchange time, plus the 1,000-clock deadline. For W = 3,840 and T = 3,889 that is about
+55,200 pixel clocks (15 lines) with a host that keeps the ring busy.
+
+The 3x3 window of each mapper sees only its own 3,840 columns, so the columns on either
+side of the seam are filtered with their own column replicated, as at any frame edge.
+
+Resets
+======
+
+Each reset is registered at its pin and fanned out through one more register stage, and
+the data of the port behind it is delayed by the same two stages. A transfer sampled in
+the first clock in which the reset pin is sampled high is therefore handled like any
+later one. No port accepts a transfer while the logic behind it is in reset.
+
+Pixel reset alone
+-----------------
+
+When ``pix_rst_n`` is sampled low at edge n, ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0
+from edge n + 3 on, until the first output line of a frame accepted after the reset. The
+frame in progress is dropped. The block ignores the video
+input while the reset is held. The ring keeps running normally, and its registers, the
+shadows and the staging copy are not changed.
+
+The post-reset window starts at the first edge that samples ``pix_rst_n`` high, and lasts
+1,024 clocks. In it the block clears the histogram and the zone statistics, writes the
+default curve (gain 1.0 in every segment, value 1024 and slope 0), and asks the ring side
+to reload the configuration. A ``vi_sof`` sampled in the window, at edge k with k from 0
+to 1,023 counted from that first edge, is ignored, and the whole frame that it starts is
+dropped with no output. The first ``vi_sof`` sampled at k = 1,024 or later is accepted.
+A ``vi_sof`` in the very first clock after the reset is thus handled as any other one in
+the window.
+
+The reload re-sends the staging copy if a commit has been made since the last ring reset,
+and the defaults otherwise. It uses the configuration transfer, so COMMIT_PENDING is 1
+while it runs. With the ring running it arrives within the window, and the first accepted
+frame uses it. Uncommitted shadow writes are never activated by a reload.
+
+After a pixel reset the line period returns to 3,889 until measured, the curve filter
+starts from the default curve, and the pixel domain's counters and flags (FRAME_COUNT,
+SCENE_CUTS, LAST_MEAN, LAST_MAX, SCENE_CUT, OWN_CUT, HIST_READY) read 0 from the next
+status transfer on. The ring side's sticky bits keep their values. A transfer that was
+open when the reset came is delivered again after it, so it is never lost.
+
+Ring reset alone
+----------------
+
+When ``ring_rst_n`` is sampled low at edge n, ``ring_out_valid`` and ``ring_out_start``
+are 0 from edge n + 3 on, and no byte is forwarded or executed while the reset is held.
+Frames in flight through the block are lost, and the next block sees a partial frame,
+which its next start abandons.
+
+A ring reset returns the shadows to their defaults, marks the staging copy invalid
+(its contents are kept), clears STATUS, HIST_INDEX, HIST_OWN_HI, HIST_OWN_LO and
+HIST_PARTNER_HI, and returns the
+ring side of every crossing to idle. The pixel side keeps its active and pending sets,
+and video continues without a break. A configuration transfer that the reset cuts is
+either completed whole by the pixel side or not at all, never replaced by defaults or a
+mix. Until the first status transfer after the reset, STATUS and the counters read 0.
+Read-back then shows the defaults while the active set is unchanged, so a host that
+resets the ring alone rewrites and commits the configuration it wants.
+
+A frame whose byte 0 is sampled at the first edge that samples ``ring_rst_n`` high is
+forwarded and executed normally.
+
+Both resets
+-----------
+
+With both resets asserted, all of the above applies at once, and the block starts from
+the defaults. The reload asked for by the pixel side is served when the ring side leaves
+reset, with the defaults.
+
+Where requests meet
+===================
+
+The table lists every place where two requests can meet on one address or resource, and
+what the outcome is.
+
+===============================  ===================================  ================================================
+resource                         requests                             outcome
+===============================  ===================================  ================================================
+histogram bin                    two pixels of one bin within the     forwarded around the RAM, every valid pixel
+                                 read-increment-write pipeline        counted exactly once
+luma line buffer word            read of an old line and write of     never in one cycle, the read comes first and
+                                 the new line                         returns the old line
+RGB line buffer                  write of line y+1 and read of        never in one cycle, the read trails by one line
+                                 line y                               with 256 clocks of slack
+curve RAM                        output read and rewrite by the       rewrite only between output frames, output
+                                 generator                            reads first, a mix only below the minimum
+                                                                      blanking, flagged by SHORT_BLANK
+configuration register           ring write during an open transfer   lands in the shadow, goes with the next COMMIT
+COMMIT                           COMMIT during an open transfer       ignored, COMMIT_OVERRUN set
+                                 (commit or reload)
+active configuration             a transfer near an accepted vi_sof   applied whole, at that vi_sof or the next as
+                                                                      in the commit timing rule
+ring-side status copy            status transfer and a ring read      the read returns the copy before or after the
+                                 capturing in the same ring clock     transfer, never a mix (the order is free)
+histogram word in linked mode    partner store and pixel updates      never meet, since stores are served only
+                                                                      while HIST_READY is 1, before the next vi_sof
+histogram access                 a second access while one is in      the second is ignored
+                                 flight
+STATUS sticky bit                W1C write and a set in the same      the set wins, the bit reads 1
+                                 ring clock
+zone RAM                         zone update and the generator's      never meet with the minimum blanking, below it
+                                 test, phase 1 or phase 2             the build is abandoned, or in phase 2 the
+                                                                      zone updates are lost
+===============================  ===================================  ================================================
