@@ -4,7 +4,7 @@
 // For output pixel (x, y) the RGB, the center Y12 and the mask leave together, DEPTH
 // clocks after input pixel (x, y+1) appeared on the in_* stream.
 module itm_spatial #(
-  parameter int LUMA_LATENCY = itm_arith_pkg::LIN_DEPTH + itm_arith_pkg::LUMA_DEPTH,
+  parameter int LUMA_LATENCY = itm_arith_pkg::LUMA_DEPTH,
   parameter int POST_DEPTH = itm_arith_pkg::LIN_DEPTH + itm_arith_pkg::EXPANSION_DEPTH
                            + itm_arith_pkg::MATRIX_DEPTH + itm_arith_pkg::PQ_DEPTH + 1
 ) (
