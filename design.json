@@ -69,10 +69,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=frames"
+      "+test=frames",
+      "+test=short_blank",
+      "+test=pix_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=stats",
+      "+test=linked",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -315,10 +315,15 @@ module itm
     end
   end
 
+  // Data is cleared with the flags, so no pixel leaves during a reset
+  logic output_live;
+
+  assign output_live = output_valid & pix_rst_tree_n[2];
+
   always_ff @(posedge pix_clk) begin
-    vo_r <= output_valid ? pq_code[0] : 12'd0;
-    vo_g <= output_valid ? pq_code[1] : 12'd0;
-    vo_b <= output_valid ? pq_code[2] : 12'd0;
+    vo_r <= output_live ? pq_code[0] : 12'd0;
+    vo_g <= output_live ? pq_code[1] : 12'd0;
+    vo_b <= output_live ? pq_code[2] : 12'd0;
   end
 
   // Statistics and curve generator

@@ -104,12 +104,30 @@ module itm_histogram (
     oldest_count <= written_count;
   end
 
+  logic       macro_read;
+  logic [6:0] macro_read_bin;
+  logic       macro_write;
+  logic [6:0] macro_write_bin;
+
+  assign macro_read = port_select ? port_read : read_enable;
+  assign macro_read_bin = port_select ? port_read_bin : read_bin;
+  assign macro_write = port_select ? port_write : write_valid;
+  assign macro_write_bin = port_select ? port_write_bin : write_bin;
+
+  // The register file returns unknown data for a read of the word being written
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(macro_read && macro_write && macro_read_bin == macro_write_bin))
+        else $error("itm_histogram: read and write of bin %0d in one clock", macro_read_bin);
+    end
+  end
+
   itm_sram_128x64_rf u_sram (
     .clk           (clk),
-    .read          (port_select ? port_read : read_enable),
-    .read_address  (port_select ? port_read_bin : read_bin),
-    .write         (port_select ? port_write : write_valid),
-    .write_address (port_select ? port_write_bin : write_bin),
+    .read          (macro_read),
+    .read_address  (macro_read_bin),
+    .write         (macro_write),
+    .write_address (macro_write_bin),
     .write_data    (port_select ? port_write_word : {frame_tag, write_count, 32'd0}),
     .read_data     (bin_word)
   );

@@ -18,7 +18,6 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       if (wen_in && raddr_in == waddr_in) begin
         rdata_out <= {64{1'bx}};
-        assert (0) else $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
       end
       else begin
         rdata_out <= mem[raddr_in];
