@@ -5,10 +5,11 @@ Design review
 The plan of the block was reviewed before any design work, by reviewers who had only the
 requirements and the plan and whose job was to break it with worked cases. A second round
 on the revised plan found four more cases. Every fix below is written into the
-specification (doc/plan.rst) and the interface specification (doc/interface.rst). The
-last column names the test or run that covers each case. Bench runs are those of the
-top-level testbench (``test=...``), unit tests are under tests/unit/, and sign-off checks
-are named as ``signoff`` names them. A cover marked open has no test yet, with the reason.
+specification and the interface specification. The last column names the test or run
+that covers each case. Bench runs are those of the top-level testbench (``test=...``),
+unit benches are those of each area (``make -C tests/unit/<area>``), and sign-off checks
+are named as ``signoff`` names them. A cover marked open has no result yet, with the
+reason.
 
 First round
 ===========
@@ -30,25 +31,27 @@ First round
      - The two RGB macros form one 512-word circular buffer whose read trails the write
        by one line, with 32 words of slack.
      - ``test=workload`` (full-width lines with a per-pixel RGB pattern, every output
-       pixel compared with the model), unit test of itm_rgb_linebuf
+       pixel compared with the model), spatial unit bench (full-width case)
    * - 2
      - A minimum vertical blanking given in lines is too short for short lines. With
        64-pixel lines and two blank lines there are 276 clocks between output frames for
        512 curve RAM accesses.
      - high
      - The minimum is given in clocks, max(2,000, 2T). Blanking starts only after the
-       statistics have drained. Less blanking keeps the curve and sets SHORT_BLANK.
-     - ``test=frames`` (at the minimum), ``test=short_blank`` (below it, with SHORT_BLANK
-       set and the old curve kept)
+       statistics have drained. Less blanking keeps the curve, or finishes a rewrite
+       already started, and sets SHORT_BLANK.
+     - ``test=frames`` (at the minimum), ``test=short_blank`` (200 clocks, SHORT_BLANK
+       set and cleared, the old curve kept), stats unit bench (blanking case)
    * - 3
      - Two mappers on the halves of one 8K frame build different curves, so the same
        code gets different gains on either side of column 3,840, and a scene cut in one
        half resets one filter only.
      - high
-     - Linked mode, in which the host exchanges the histograms and the scene-cut decision over the
-       ring in blanking, and both generators build from the same counts. The seam column
-       replication is stated.
-     - ``test=linked`` (two mappers fed two halves, curves compared word for word)
+     - Linked mode, in which the host exchanges the histograms and the scene-cut decision
+       over the ring in blanking, and both generators build from the same counts. The
+       seam column replication is stated.
+     - the two-mapper linked-mode testbench (two instances fed the two halves, curves
+       compared word for word), ``test=linked``
    * - 4
      - The clock insertion delay has no room from the southwest corner. An ideal LVT tree
        to the far corner takes about 310 ps, 322 ps with derate, and a clock gate under
@@ -56,8 +59,8 @@ First round
      - high
      - SLVT clock buffers allowed and counted in the 28%, a trunk on M7 to the middle of
        the logic band, a budget per tree level, and no clock gates in the first pass.
-     - the project's clock insertion and skew script on the routed design at every
-       corner. Open until the first routed run.
+     - the project's insertion and skew script on the routed design at every corner.
+       Open, since the script comes with the clock tree stage, which has not run yet.
    * - 5
      - A ring reset during an open commit could load defaults or a mix into the active
        set, because the pixel side still sees the request for three clocks after the
@@ -65,21 +68,21 @@ First round
      - medium
      - A commit copies the shadows into a staging copy that no reset clears and that is
        held until acknowledged. The pixel side copies it into a pending copy.
-     - ``test=ring_reset`` (ring reset in each state of the handshake, also next to a
-       ``vi_sof``)
+     - ``test=ring_reset`` (ring reset in the request and acknowledge phases, next to a
+       ``vi_sof``), ring unit bench
    * - 6
      - After a pixel reset alone the committed configuration was lost to defaults while
        the ring registers still read back the committed values.
      - medium
      - After its reset the pixel side asks for a reload, and the ring side answers with a
        configuration transfer.
-     - ``test=pix_reset`` (pixel reset in mid-frame, then the output and the read-back
-       match the committed set)
+     - ``test=pix_reset`` (pixel reset in mid-frame, then the output matches the
+       committed set)
    * - 7
      - Ring writes during an open commit were refused without any sign.
      - medium
      - Shadow writes are always accepted. A commit while a transfer is open sets the
-       sticky COMMIT_OVERRUN.
+       sticky COMMIT_OVERRUN, and a host polls COMMIT_PENDING before a commit.
      - ``test=ring`` (back-to-back commits, COMMIT_OVERRUN read and cleared)
    * - 8
      - Small zones overload the single-port zone RAM. Zones 2 pixels wide need a read and
@@ -87,15 +90,15 @@ First round
      - medium
      - Zones are at least 8 x 1, clamped on write. Columns and rows past the grid count
        into the last ones.
-     - ``test=stats`` (8 x 1 zones, and lines longer than 16 zones), unit test of
-       itm_zone_stats
+     - ``test=stats`` (8 x 1 zones on lines of 20 zones), ``test=ring`` (clamps read
+       back), stats unit bench (zones case)
    * - 9
      - A ring frame whose first byte comes in the first cycle after a ring reset was
        dropped, because the registered reset still held the node for one more edge.
      - medium
      - The data behind each port is delayed by as many registers as its reset.
-     - ``test=ring_reset`` (a frame in the first cycle after the reset),
-       ``test=pix_reset`` (a ``vi_sof`` in the first cycle after the reset)
+     - ``test=ring_reset`` (a write in the first ring clock after the reset),
+       ``test=pix_reset`` (a ``vi_sof`` in the first clock after the reset)
    * - 10
      - With ``scan_en`` held in the flow's constraints, the shift paths get no hold
        repair. Chain hops between LVT scan flip-flops fail hold at the fast corner once
@@ -103,7 +106,8 @@ First round
      - medium
      - The flow's constraints leave ``scan_en`` free, and only the sign-off mode
        constraints hold it.
-     - sign-off ``slack`` (hold in ``shift`` at the fast corner)
+     - sign-off ``slack`` (hold in ``shift`` at the fast corner). Open until the first
+       routed run.
    * - 11
      - ``scan_out`` has no budget in ``func``, where the chain's last flip-flop still
        drives it, so 17 outputs are unconstrained.
@@ -116,7 +120,8 @@ First round
        (0.9873901).
      - medium
      - The goal is at least 0.9874, and the figure is printed with six decimals.
-     - sign-off ``goals`` on ``FIGURE pixel_rate`` from ``test=workload``
+     - sign-off ``goals`` on ``FIGURE pixel_rate`` from ``test=workload``, which
+       reports 0.987400
    * - 13
      - Sign-off holds port registers within 47.6 ps of the mean clock arrival, while the
        plan allowed 80 ps of skew with the input registers at the clock entry and the
@@ -124,23 +129,23 @@ First round
      - medium
      - The port registers are clocked within 40 ps of the mean arrival, at the same tree
        depth as the rest.
-     - sign-off ``clocks``, and the project's clock script. Open until the first routed
-       run.
+     - sign-off ``clocks``, and the project's insertion and skew script. Open until the
+       clock tree stage has run and the script exists.
    * - 14
      - AO and OA cells with a three-input branch (AO333, OA331) are the banned AOI or OAI
        stage plus an inverter, and pass a filter on AOI and OAI names.
      - medium
      - The library script also removes AO and OA cells with a three-input branch.
-     - the cell audit of the routed netlist, seen to fail once on a netlist with such a
-       cell
+     - the cell audit of the routed netlist (``make audit``), seen to fail on netlists
+       with one banned AOI, AO or clock cell each (``make audit-fails``)
    * - 15
      - Holding the histogram's derived values between the read of the bins and the curve
        write would take about 3,000 flip-flops.
      - medium
-     - The generator keeps its derived values in the older half of the zone RAM, and the
-       histogram is cleared by a frame parity tag.
+     - The generator keeps its filtered gains in the older half of the zone RAM, and the
+       histogram needs no clear at a frame start because of its frame tags.
      - sign-off ``size`` (synthesized cell count), ``test=frames`` and ``test=stats``
-       (curves against the model)
+       (curves against the model), stats unit bench
    * - 16
      - About 1,300 SRAM inputs with up to five hold buffers each land in the channels
        beside the macro pins, which the plan had not sized.
@@ -148,7 +153,7 @@ First round
      - The channels are sized for the word registers and the hold buffers, and the SRAM
        clock pins hang on the register tree.
      - sign-off ``slack`` (hold at the fast corner) and the global routing overflow in
-       the runs table. Open until the first placed run.
+       the runs table. Open until the first routed run.
 
 Second round
 ============
@@ -166,35 +171,44 @@ Second round
      - Linked mode had no path, time or completion rule for exchanging the histograms,
        so a host could not know when to read, where to write, or by when.
      - high
-     - Indexed histogram access over the ring, HIST_READY and ACCESS_BUSY in STATUS,
-       LINK_GO with the combined scene cut, a deadline of 1,000 clocks before the next
-       ``vi_sof``, LINK_LATE when it is missed, and a stated minimum blanking in linked
-       mode.
-     - ``test=linked`` (the whole exchange, and one LINK_GO after the deadline)
+     - Indexed histogram access over the ring (HIST_INDEX, HIST_OWN, HIST_PARTNER),
+       HIST_READY and ACCESS_BUSY in STATUS, LINK_GO with the combined scene cut, a
+       deadline of 1,000 clocks before the next ``vi_sof`` with LINK_LATE when it is
+       missed, and a longer minimum vertical blanking in linked mode, about 55,200
+       clocks at full width.
+     - ``test=linked`` (every bin exchanged, a subset, a frame without LINK_GO, accesses
+       outside the wait), the two-mapper linked-mode testbench, stats unit bench
+       (linked case)
    * - 18
      - Plain 16-bit linear light cannot meet ΔE ITP 1.0 near black. Code 4 rounds to 0
        and code 8 to 1 LSB, which gives a ΔE ITP above 2 after PQ.
      - high
      - Block floating point, a shared 6-bit exponent and three ``LINEAR_BITS`` mantissas
-       per pixel.
-     - the model's ΔE ITP check (model/delta_e.py) in CI, and every bench run against
+       per pixel. Over the colour cube the model reaches a ΔE ITP of 0.390 maximum and
+       0.091 mean at L = 16 (0.441 and 0.093 at a gain of 4.0), and 0.465 and 0.095 at
+       worst at L = 14.
+     - the ΔE check of the model (``python3 model/delta_e.py``), seen to fail with
+       ``--truncate-tables 4`` (1.22), arith unit benches, and every bench run against
        the bit-exact model
    * - 19
      - A pixel reset followed by a reload from the shadows would activate writes that
        were never committed.
      - medium
-     - The reload re-sends the staging copy, which holds the last commit, or the defaults
-       when none was made since the last ring reset. Read-back returns the shadows.
+     - The reload re-sends the staging copy, which holds the last commit while a flag
+       (staged_valid) marks it valid, or the defaults when no commit was made since the
+       last ring reset. Read-back returns the shadows.
      - ``test=pix_reset`` (uncommitted writes present at the reset, output checked
-       against the committed set)
+       against the committed set, read-back of the shadows), ``test=ring_reset`` (a
+       pixel reset after a ring reset reloads the defaults), ring unit bench
    * - 20
      - A frame starting just after a pixel reset meets cleared statistics, a default curve
        still being written and a configuration still being reloaded.
      - medium
-     - A post-reset window of 1,024 clocks in which every ``vi_sof`` is ignored and its
+     - A post-reset window of 1,024 clocks in which every ``vi_sof`` is refused and its
        whole frame dropped.
-     - ``test=pix_reset`` (a ``vi_sof`` in the first cycle after the reset and one at
-       the end of the window)
+     - ``test=pix_reset`` (a ``vi_sof`` in the first clock after the reset), spatial
+       unit bench (protocol case, a ``vi_sof`` in the last clock of the window and one
+       in the first clock after it)
 
 Items not taken as faults
 =========================
@@ -203,14 +217,14 @@ Items not taken as faults
   settings alone move the count by about half. The size is steered by ``LINEAR_BITS``, and
   the count is reported against the planned 50,000.
 * Insertion delay and skew are not goals of the locked limits, because sign-off reports a
-  mean arrival and leaves out the macro clock pins. The project's clock script measures
-  them against 350 ps and 80 ps.
+  mean arrival and leaves out the macro clock pins. The project's insertion and skew
+  script measures them against 350 ps and 80 ps.
 * ``pix_rst_n`` has no budget in the requirements, and the project's constraints give it
   the video input budget.
 * Smaller points, each settled in the specification. A ring read captures the whole
   register at its address byte, so it is never torn. A clock gate's enable includes the
-  reset. EPSILON of 0 is stored as 1. A one-line frame keeps the last measured line period.
-  The power straps follow the preferred directions (M5, M7 and M9 vertical). The timing
-  views for the SoC are written from constraints without a driving cell on the clock,
-  which would otherwise add 25 ps to every arc. The columns at the seam of two linked
-  mappers are replicated.
+  reset. EPSILON of 0 is stored as 1. The last line of a one-line frame is timed with a
+  line period of 3,889 clocks. The power straps follow the preferred directions (M5, M7
+  and M9 vertical). The timing views for the SoC are written from constraints without a
+  driving cell on the clock, which would otherwise add 25 ps to every arc. The columns at
+  the seam of two linked mappers are replicated.

@@ -5,10 +5,10 @@ ITM interface specification
 The block has a video input on its west edge, a video output on its east edge, a
 register ring on its south edge, and scan ports. Video runs on ``pix_clk`` at 1.05 GHz,
 one pixel per clock with no backpressure. The ring runs on ``ring_clk`` at 100 MHz,
-asynchronous to ``pix_clk``. This document says what is seen at the ports and in the
-registers, cycle by cycle where it matters, for the testbench and for integration. The
-function behind the pixels is in the specification (doc/plan.rst) and, bit for bit, in
-the reference model (model/).
+asynchronous to ``pix_clk``. What is seen at the ports and in the registers is given
+here, cycle by cycle where it matters, for the testbench and for integration. The
+function behind the pixels is in the specification and, bit for bit, in the reference
+model.
 
 Clock edges are counted as the testbench counts them. An input is "sampled at edge n"
 when the rising clock edge n takes it, and an output "appears at edge n" when edge n is
@@ -69,7 +69,8 @@ scan_in, scan_out                      shift   5 ns                5 ns
 =====================================  ======  ==================  ==================
 
 Minimum delays are 0. In ``func`` the last flip-flop of each chain is a functional
-register, so ``scan_out`` toggles and carries no meaning.
+register, so ``scan_out`` toggles and carries no meaning. ``scan_en`` is held at 0 in
+``func`` and at 1 in ``shift``, so it has no budget in either mode.
 
 Video input
 ===========
@@ -84,7 +85,7 @@ lines of every frame.
 quantity                                    symbol    minimum          maximum
 ==========================================  ========  ===============  =========
 active pixels per line, a multiple of 16    W         16               3,840
-line period, the same for every line of     T         W + 16           4,095
+line period, the same for every line of     T         W + 16           3,889
 a frame
 lines per frame                             H         1                2,160
 vertical blanking, from the last valid      Vb        max(2,000, 2T)
@@ -95,42 +96,51 @@ vertical blanking in linked mode            Vb        see Linked mode
 Every line of a frame has the same W, and ``vi_valid`` is 0 between lines. Every
 ``vi_sol`` after the first of a frame comes exactly T after the one before, so the
 minimum horizontal blanking is 16 clocks. The frame height is not configured. The line
-timer ends a frame when no ``vi_sol`` has come T clocks after the last one. For line 0
-it waits max(3,889, the last measured T) clocks instead, because the frame's T is not
-known yet. A T above 3,889 is therefore legal only when the frame before had at least
-the same T.
+timer ends a frame when no ``vi_sol`` has come T clocks after the last one. After line 0
+it waits 3,889 clocks for line 1, because the frame's T is not known yet. A frame with T above
+3,889 is outside this specification. It ends after its first line, which is output as a
+one-line frame, and its other lines are dropped.
 
 For example, the SoC's full-size input has W = 3,840, T = 3,889 and H = 2,160, with a vertical
 blanking of at least 7,778 clocks (two lines). A testbench frame of W = 64, T = 113 and
 H = 6 needs at least 2,000 clocks of vertical blanking.
 
-The last line of a one-line frame appears as if the next line had started
-max(3,889, the last measured T) after its ``vi_sol``. After a pixel reset no T has been
-measured, and 3,889 is used.
+The last line of a one-line frame appears as if the next line had started 3,889 clocks
+after its ``vi_sol``.
 
 Blanking below the minimum
 --------------------------
 
 A ``vi_sof`` sampled less than T + 65 clocks after the last valid pixel of the frame
 before (that is, less than T + W + 64 after its last ``vi_sol``) comes while the block
-still emits that frame's last line. It is ignored, and the whole frame it starts is
-dropped with no output.
+still emits that frame's last line or within 64 clocks after it. It is ignored, and the
+whole frame it starts is dropped with no output. The 64 clocks keep the new frame's
+configuration, which is applied at its ``vi_sof``, away from the last output pixels of
+the frame before, which are still in the pipeline.
+
+A ``vi_sof`` that comes in the middle of a frame is ignored in the same way, with its
+whole frame. The frame in progress ends as if the line before that ``vi_sof`` had been its
+last, and its last output line is timed from that line's ``vi_sol`` (T later, or 3,889
+clocks if it was line 0).
 
 From T + 65 clocks up to the minimum, the frame is accepted and its pixels and timing are
-correct, but the curve built from the frame before may not be ready in time. If the
-``vi_sof`` is sampled before the rewrite of the curve RAM (phase 2) has started, the build
-is abandoned, the curve in use is kept for the next frame, and STATUS.SHORT_BLANK is set
-(STATUS.LINK_LATE in linked mode). The frame before is still counted in FRAME_COUNT. Its
-scene-cut result, mean and maximum are reported if the scene-cut test had finished before
-that ``vi_sof``, and otherwise those registers keep their earlier values.
+correct, but the curve built from the frame before may not be ready in time. In both
+of the following cases STATUS.SHORT_BLANK is set, or STATUS.LINK_LATE in linked mode.
+
+If the ``vi_sof`` is sampled before the rewrite of the curve RAM (phase 2) has started,
+the build is abandoned and the curve in use is kept for the next frame. The frame before
+is still counted in FRAME_COUNT. Its OWN_CUT, LAST_MAX and, outside linked mode,
+SCENE_CUT and SCENE_CUTS are reported if the scene-cut test had finished before that
+``vi_sof``, and LAST_MEAN if its division had also finished, about 40 clocks later.
+Registers not reported keep their earlier values.
 
 If the ``vi_sof`` comes after the rewrite has started, the rewrite runs to its end, with
-output reads having priority, and STATUS.SHORT_BLANK is set. The first output pixels of
-the new frame can read a mix of old and new curve words only if they come before the
-rewrite ends (the order is free). The rewrite reads the zone RAM, so zone updates of the
-new frame that come before it ends are lost, and that frame's zone sums, maxima, mean
-and scene-cut decision are undefined. With the minimum blanking none of these cases
-occurs.
+output reads having priority. The first output pixels of the new frame can read a mix of
+old and new curve words only if they come before the rewrite ends (the order is free).
+The rewrite reads the zone RAM, so zone updates of the new frame are dropped until it
+ends. That frame's zone sums, maxima, mean and scene-cut decision, and the scene-cut
+decision of the frame after it, are then undefined. With the minimum blanking none of
+these cases occurs.
 
 The block does not check the other rules. A frame that breaks one (a line shorter or
 longer than the first, a ``vi_sol`` early or late, less than 16 clocks of horizontal
@@ -147,7 +157,7 @@ If the ``vi_sol`` of input line y+1 is sampled at edge n, output line y appears 
 n + D to n + D + W - 1 with ``vo_valid`` at 1, ``vo_sol`` at 1 on its first pixel and
 ``vo_sof`` at 1 on the first pixel of line 0. The last line of a frame (y = H - 1) appears
 as if input line H had started T after the ``vi_sol`` of line H - 1, with the T of the
-frame. ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0 between output lines, and
+frame, or 3,889 for a one-line frame. ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0 between output lines, and
 ``vo_r``, ``vo_g`` and ``vo_b`` are 0 whenever ``vo_valid`` is 0.
 
 Output pixel (x, y) is computed from the 3x3 window of input pixels around (x, y), with
@@ -156,11 +166,10 @@ of the last, replaced by their neighbouring edge row or column. Its RGB is the i
 RGB at (x, y).
 
 The latency of every pixel, from the edge that samples it at the ``vi_*`` pins to the
-edge at which it appears at the ``vo_*`` pins, is T + D. D is a constant of the design
-and includes the one clock by which input (x+1, y+1) follows input (x, y+1). The
-specification's limit is D of at most 78, so that the latency is at most 3,967 clocks
-at T = 3,889. The value of D is given by the final pipeline and is entered here at RTL
-freeze.
+edge at which it appears at the ``vo_*`` pins, is T + D, with T = 3,889 in a one-line
+frame. D is 53 clocks and includes the one clock by which input (x+1, y+1) follows
+input (x, y+1). At T = 3,889 the latency is 3,942 clocks, against the specification's
+limit of 3,969 (one line period plus 80 clocks).
 
 An accepted frame is always output whole and in order, unless a pixel reset cuts it.
 No pixel of a frame started before a pixel reset appears after it.
@@ -221,8 +230,9 @@ address  name                  access  reset     fields
 0x01     CONTROL               RW      0x0000    bit 0 LINKED, linked mode
 0x02     ZONE_WIDTH            RW      240       [11:0] zone width in pixels, below 8 stored as 8
 0x03     ZONE_HEIGHT           RW      270       [11:0] zone height in lines, 0 stored as 1
-0x04     FILTER_STRENGTH       RW      64        [8:0] weight of the new curve in 256ths, above 256
-                                                 stored as 256 (256: no filtering)
+0x04     FILTER_STRENGTH       RW      64        [8:0] weight of the new curve in 256ths, a
+                                                 written value above 256 (all 16 bits
+                                                 compared) stored as 256 (256: no filtering)
 0x05     CUT_ZONE_THRESHOLD    RW      512       [11:0] Y12 change per pixel for a zone to count as
                                                  changed
 0x06     CUT_COUNT_THRESHOLD   RW      32        [7:0] changed zones for a scene cut
@@ -235,7 +245,7 @@ address  name                  access  reset     fields
 0x0F     COMMIT                W                 any write commits the registers 0x01 to 0x0C
 0x10     STATUS                R/W1C   0x0000    see below
 0x11     FRAME_COUNT           R       0         [15:0] accepted frames, modulo 65,536
-0x12     SCENE_CUTS            R       0         [15:0] curves built on a scene cut, modulo 65,536
+0x12     SCENE_CUTS            R       0         [15:0] frames decided as scene cuts, mod 65,536
 0x13     LAST_MEAN             R       0         [11:0] mean Y12 of the last frame, rounded down
 0x14     LAST_MAX              R       0         [11:0] maximum Y12 of the last frame
 0x20     HIST_INDEX            RW      0         [6:0] bin, a write starts a fetch of the bin
@@ -249,8 +259,10 @@ address  name                  access  reset     fields
 other                          R                 reads 0, writes are ignored
 =======  ====================  ======  ========  =====================================================
 
-A write-only register reads 0. The clamps apply when the register is written, so a read
-returns the stored value (a write of 2 to ZONE_WIDTH reads back as 8).
+A write-only register reads 0. The clamps apply when the register is written, after the
+bits above the field have been dropped, so a read returns the stored value. A write of 2
+to ZONE_WIDTH reads back as 8, and so does a write of 0x1004. FILTER_STRENGTH is the
+exception, since it compares the whole written value, so 0x0200 reads back as 256.
 
 ======  ==================  ======  ================================================================
 bit     STATUS field        access  meaning
@@ -259,9 +271,10 @@ bit     STATUS field        access  meaning
 1       COMMIT_OVERRUN      W1C     sticky, a COMMIT came while a transfer was open
 2       SHORT_BLANK         W1C     sticky, a curve build was abandoned or overlapped the next
                                     frame because of short vertical blanking
-3       LINK_LATE           W1C     sticky, in linked mode the next vi_sof came before the
-                                    build could start
-4       SCENE_CUT           R       the last curve was built on a scene cut
+3       LINK_LATE           W1C     sticky, the same as SHORT_BLANK in linked mode, where it
+                                    also covers a LINK_GO that came too late or never
+4       SCENE_CUT           R       the last scene-cut decision (the combined one from LINK_GO
+                                    in linked mode)
 5       HIST_READY          R       linked mode, the generator waits for the host's exchange
 6       ACCESS_BUSY         R       a histogram access or LINK_GO is in flight
 15:7                        R       0
@@ -287,7 +300,8 @@ pixel side copies the staging copy into its pending copy and makes the pending c
 active one at the next accepted ``vi_sof``. COMMIT_PENDING clears once the set has been
 applied and the handshake has returned to idle. A COMMIT while a transfer is open sets
 COMMIT_OVERRUN and is otherwise ignored, so the shadows stay as they are and go with the
-next COMMIT.
+next COMMIT. A host therefore reads COMMIT_PENDING as 0 before it writes COMMIT, and at
+most one commit takes effect per frame.
 
 The active set changes only at an accepted ``vi_sof``, and always as a whole. It applies
 to everything done for the frame that the ``vi_sof`` starts, that is its statistics and
@@ -314,15 +328,16 @@ consistent with each other, because they hold one fetch until the next.
 FRAME_COUNT counts every accepted frame when the line timer ends it, T clocks after its
 last ``vi_sol``. OWN_CUT, LAST_MEAN and LAST_MAX are updated by the frame's scene-cut
 test, and SCENE_CUT and SCENE_CUTS when the decision for the curve is taken (at the end
-of the test, or at LINK_GO in linked mode). A frame whose build is abandoned follows the
+of the test, or at LINK_GO in linked mode). In linked mode they stay unchanged when the
+build is abandoned before LINK_GO. Otherwise a frame whose build is abandoned follows the
 rule of the section on blanking below the minimum. After a pixel reset the last frame's
 zone sums count as zero, so the first frame is a scene cut only if enough of its zones
 exceed the threshold on their own.
 
 SHORT_BLANK and LINK_LATE are events in the pixel domain. Each is carried by the next
-status transfer and sets its sticky bit on the ring side. COMMIT_OVERRUN is set on the
-ring side directly. A sticky bit stays set until a STATUS write clears it, or a ring
-reset.
+status transfer and sets its sticky bit on the ring side once, so a cleared bit is set
+again only by a later event. COMMIT_OVERRUN is set on the ring side directly. A sticky
+bit stays set until a STATUS write clears it, or a ring reset.
 
 Linked mode
 ===========
@@ -357,8 +372,9 @@ LINK_GO clears HIST_READY and starts the build, whose phase 1 sums the own and t
 count of each bin. The deadline is that byte 3 of LINK_GO is sampled at ``ring_in_data``
 at least 1,000 pixel clocks (about 0.95 us) before the next ``vi_sof`` is sampled. The
 curve is then complete before the next frame's first output pixel. If the next
-``vi_sof`` comes while the block still waits, or before the build can start, the build is
-abandoned, HIST_READY clears, the curve is kept and STATUS.LINK_LATE is set.
+``vi_sof`` comes while the block still waits, or before the curve rewrite has started,
+the build is abandoned, HIST_READY clears, the curve is kept and STATUS.LINK_LATE is
+set. One that comes during the rewrite lets it finish and sets STATUS.LINK_LATE too.
 
 The exchange takes ten ring frames per bin for the two mappers (two index writes, four
 reads and four partner writes), so 1,280 frames and at least 5,120 ring clocks (51.2 us,
@@ -366,6 +382,10 @@ about 53,800 pixel clocks). The minimum vertical blanking in linked mode, counte
 the last valid pixel, is therefore T - W + 300 clocks to HIST_READY, plus the host's
 exchange time, plus the 1,000-clock deadline. For W = 3,840 and T = 3,889 that is about
 55,200 pixel clocks (15 lines) with a host that keeps the ring busy.
+
+Partner counts last one frame. A bin whose partner count the host does not write in a
+frame counts 0 for the partner, so a host that skips empty bins of the other mapper
+still gets the right sum.
 
 The 3x3 window of each mapper sees only its own 3,840 columns, so the columns on either
 side of the seam are filtered with their own column replicated, as at any frame edge.
@@ -383,8 +403,7 @@ Pixel reset alone
 
 When ``pix_rst_n`` is sampled low at edge n, ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0
 from edge n + 3 on, until the first output line of a frame accepted after the reset. The
-frame in progress is dropped. The block ignores the video
-input while the reset is held. The ring keeps running normally, and its registers, the
+frame in progress is dropped. The block ignores the video input while the reset is held. The ring keeps running normally, and its registers, the
 shadows and the staging copy are not changed.
 
 The post-reset window starts at the first edge that samples ``pix_rst_n`` high, and lasts
@@ -398,11 +417,12 @@ the window.
 
 The reload re-sends the staging copy if a commit has been made since the last ring reset,
 and the defaults otherwise. It uses the configuration transfer, so COMMIT_PENDING is 1
-while it runs. With the ring running it arrives within the window, and the first accepted
-frame uses it. Uncommitted shadow writes are never activated by a reload.
+while it runs, for at most about 60 pixel clocks with the ring running, and a COMMIT in
+that time sets COMMIT_OVERRUN. The reload arrives within the window, and the first
+accepted frame uses it. Uncommitted shadow writes are never activated by a reload.
+Status transfers and histogram accesses resume only after the reload.
 
-After a pixel reset the line period returns to 3,889 until measured, the curve filter
-starts from the default curve, and the pixel domain's counters and flags (FRAME_COUNT,
+After a pixel reset the curve filter starts from the default curve, and the pixel domain's counters and flags (FRAME_COUNT,
 SCENE_CUTS, LAST_MEAN, LAST_MAX, SCENE_CUT, OWN_CUT, HIST_READY) read 0 from the next
 status transfer on. The ring side's sticky bits keep their values. A transfer that was
 open when the reset came is delivered again after it, so it is never lost.
@@ -412,8 +432,11 @@ Ring reset alone
 
 When ``ring_rst_n`` is sampled low at edge n, ``ring_out_valid`` and ``ring_out_start``
 are 0 from edge n + 3 on, and no byte is forwarded or executed while the reset is held.
-Frames in flight through the block are lost, and the next block sees a partial frame,
-which its next start abandons.
+Bytes sampled at edges n - 2 and n - 1 still leave at edges n + 1 and n + 2, and an
+access that they complete takes place. The reset then returns a written configuration
+register to its default, and it cuts a transfer opened by a COMMIT. Other frames in
+flight through the block are lost, and the next block sees a partial frame, which its
+next start abandons.
 
 A ring reset returns the shadows to their defaults, marks the staging copy invalid
 (its contents are kept), clears STATUS, HIST_INDEX, HIST_OWN_HI, HIST_OWN_LO and
@@ -421,9 +444,12 @@ HIST_PARTNER_HI, and returns the
 ring side of every crossing to idle. The pixel side keeps its active and pending sets,
 and video continues without a break. A configuration transfer that the reset cuts is
 either completed whole by the pixel side or not at all, never replaced by defaults or a
-mix. Until the first status transfer after the reset, STATUS and the counters read 0.
-Read-back then shows the defaults while the active set is unchanged, so a host that
-resets the ring alone rewrites and commits the configuration it wants.
+mix. Until the first status transfer after the reset, STATUS and the counters read 0,
+except that COMMIT_PENDING can read 1 for up to 3 ring clocks if the pixel side had
+just acknowledged a transfer. A SHORT_BLANK or LINK_LATE event less than about 150 ns
+before the end of the reset can still set its sticky bit after it. Read-back shows the
+defaults while the active set is unchanged, so a host that resets the ring alone
+rewrites and commits the configuration it wants.
 
 A frame whose byte 0 is sampled at the first edge that samples ``ring_rst_n`` high is
 forwarded and executed normally.
@@ -433,7 +459,8 @@ Both resets
 
 With both resets asserted, all of the above applies at once, and the block starts from
 the defaults. The reload asked for by the pixel side is served when the ring side leaves
-reset, with the defaults.
+reset, with the defaults. The synchronizers of the crossings have no reset, so at
+power-up both resets must be asserted together for at least 4 ring clocks.
 
 Where requests meet
 ===================
@@ -452,7 +479,8 @@ RGB line buffer                  write of line y+1 and read of        never in o
                                  line y                               with 256 clocks of slack
 curve RAM                        output read and rewrite by the       rewrite only between output frames, output
                                  generator                            reads first, a mix only below the minimum
-                                                                      blanking, flagged by SHORT_BLANK
+                                                                      blanking, flagged by SHORT_BLANK or
+                                                                      LINK_LATE
 configuration register           ring write during an open transfer   lands in the shadow, goes with the next COMMIT
 COMMIT                           COMMIT during an open transfer       ignored, COMMIT_OVERRUN set
                                  (commit or reload)

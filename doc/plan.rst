@@ -20,9 +20,7 @@ output line y can only be finished once input line y+1 has arrived.
 
 Configuration and status go over a daisy-chained register ring of 8-bit frames on its own
 100 MHz clock. Everything seen at the ports, including the ring protocol and the register
-map, is specified in the interface specification (doc/interface.rst). This document gives
-the function, the numeric formats, the units and their depths, the memories, and the
-physical plan.
+map, is given in the interface specification.
 
 Data flow
 =========
@@ -32,24 +30,25 @@ line of storage in the middle.
 
 .. code-block:: text
 
-   vi_* -> video in -> lin_a -> luma --+--> luma line buffer -> 3x3 window -> highlight mask --+
-             |                         |                                                      |
-             |                         +--> histogram, zone statistics -> curve generator     |
-             |                                                                |               |
-             +------> RGB line buffer (10-bit RGB, one line plus slack)       v               |
-                              |                                          curve RAM            |
-                              v                                               |               |
-                            lin_b --------------------------------> expansion <---------------+
-                                                                          |
-                                          vo_* <- video out <- PQ <- color matrix
+   vi_* -> video in --+--> luma --+--> luma line buffer -> 3x3 window -> highlight mask ----+
+                      |           |                                                        |
+                      |           +--> histogram, zone statistics -> curve generator       |
+                      |                                                     |              |
+                      |                                                 curve RAM          |
+                      |                                                     |              |
+                      +--> RGB line buffer -> linearizer ------------> expansion <---------+
+                                                                            |
+                                             vo_* <- video out <- PQ <- color matrix
 
-The input side linearizes each pixel (``lin_a``) only to compute its 12-bit linear luma
-(Y12). Y12 feeds the luma line buffer, the histogram and the zone statistics. The RGB line
-buffer stores the 10-bit input codes, not linear values, because a 10-bit code is the
-smallest exact form of the pixel. A second linearizer (``lin_b``) therefore sits after
-the buffer on the output side. The expansion stage looks up the curve gain for the
-pixel's Y12, applies it in linear light, restores saturation, adds the highlight boost,
-and hands the result to the BT.709 to BT.2020 matrix and the PQ encoder.
+The input side computes a 12-bit linear luma (Y12) straight from the 10-bit codes, with a
+small table per channel, and needs no linearizer. Y12 feeds the luma line buffer, the
+histogram and the zone statistics. The RGB line buffer stores the 10-bit input codes, not
+linear values, because a 10-bit code is the smallest exact form of the pixel. The only
+linearizer of the block therefore sits after the buffer. The RGB of a pixel leaves the
+buffer together with its mask and centre Y12, and the linearizer follows, with Y12 and
+the mask delayed beside it. The expansion stage looks up the curve gain for the pixel's
+Y12, restores saturation, applies the gain and the highlight boost in linear light, and
+hands the result to the BT.709 to BT.2020 matrix and the PQ encoder.
 
 Output line y carries the timing of input line y+1, delayed by a fixed number of clocks.
 The last line of a frame has no next line, so a line timer produces its timing one line
@@ -60,12 +59,14 @@ Numeric formats
 
 Linear light uses block floating point per pixel. The three channels share a 6-bit
 exponent E and each has an unsigned mantissa of ``LINEAR_BITS`` (L) bits. The value is
-m x 2^(16-L-E), in units where SDR reference white (code 1023) is 1.0, or 100 nits. The
-largest channel is normalized (its mantissa MSB is set), and an all-zero pixel has E = 63
-and zero mantissas. Reference white, for example, is m = 2^(L-1) with E = 15, and the
-darkest code (1) lands near E = 39, so the exponent covers the whole range with room for
-the curve gain above white. ``LINEAR_BITS`` is the block's only sizing parameter, 16 as
-planned and legal from 14 to 18. Throughput is one pixel per clock at every legal value.
+m x 2^(16-L-E), in units where SDR reference white (code 1023) is 1.0, or 100 nits.
+Reference white, for example, is m = 2^(L-1) with E = 15. The linearizer gives exponents
+from 15 (white) to 40 (code 1), and the curve gain moves them down, but never below 4.
+E = 63 with zero mantissas stands for black. The largest channel is normalized (its
+mantissa MSB is set) everywhere except after the color matrix, which can leave it one bit
+short, and the PQ encoder normalizes each channel on its own. ``LINEAR_BITS`` is the
+block's only sizing parameter, 16 as planned and legal from 14 to 18. Throughput is one
+pixel per clock at every legal value.
 
 We chose block floating point because of the darkest codes. ΔE ITP (ITU-R BT.2124) is
 measured on PQ values, and PQ is very steep near black, so a small relative error there
@@ -95,99 +96,144 @@ The other formats are fixed point.
 =====================  ===============  ==============================================
 quantity               format           note
 =====================  ===============  ==============================================
-linear luma Y12        u12              round(4095 x BT.709 luma), from lin_a
+linear luma Y12        u12              within 1 of round(4095 x BT.709 luma)
 curve word             16 + 16 bits     value (u6.10 gain) and signed slope to the next
 curve gain g           u6.10            1024 is 1.0, so the gain reaches 64
 saturation             u2.6             64 is 1.0
+saturation weights     u0.12            871, 2929 and 296 (R, G, B), sum 4096
+gain and boost factor  12 bits          normalized, then applied to all channels
+matrix coefficients    u0.14            every row sums to 2^14
 highlight mask         u8               0 to 255
 highlight strength     u8               scales the mask
 PQ output              u12              SMPTE ST 2084 code, 4095 at 10,000 nits
 =====================  ===============  ==============================================
 
-The bit-exact model (model/pixel.py, model/spatial.py, model/stats.py) fixes every width
-and rounding. It must stay within ΔE ITP 1.0 maximum and 0.3 mean of the floating-point
-model (model/float_model.py) over the noise-dithered 128-step colour cube of the
-reference paper ("Region of Interest-Based Parameter Optimization for Approximate Image
-Processing on FPGAs", Section 6.1.3). That is 128 steps of 8 codes per channel, and every
-pixel gets its own uniform noise inside its step. The cube is a test of the per-pixel
-arithmetic, so it runs with the mask at 0 and a flat curve, once at a gain of 1.0 and
-once at 4.0. The check (model/delta_e.py) prints the maximum and the mean of each pass
-and fails above either limit. The spatial filter and the curve are tested by the
-testbench against the bit-exact model.
+The bit-exact model fixes every width and rounding. It must stay within ΔE ITP 1.0
+maximum and 0.3 mean of the floating-point model over the noise-dithered 128-step colour
+cube of the reference paper ("Region of Interest-Based Parameter Optimization for
+Approximate Image Processing on FPGAs", Section 6.1.3). Every channel takes the values
+8i plus a uniform noise of 0 to 7 codes, for i from 0 to 127, which is 2,097,152 pixels.
+The floating-point model does not quantize its PQ output. The cube is a test of the
+per-pixel arithmetic, so it runs with the mask at 0, a flat curve and the default
+saturation of 80, once at a gain of 1.0 and once at 4.0. The check
+(``python3 model/delta_e.py --linear-bits L``) prints the maximum and the mean of each
+pass and fails above either limit. With the tables cut by four bits
+(``--truncate-tables 4``) it fails at a maximum of 1.22.
+
+======  ===================  ===================
+L       gain 1.0, max/mean   gain 4.0, max/mean
+======  ===================  ===================
+14      0.426 / 0.093        0.465 / 0.095
+16      0.390 / 0.091        0.441 / 0.093
+18      0.390 / 0.091        0.441 / 0.093
+======  ===================  ===================
+
+The spatial filter and the curve are tested by the testbench against the bit-exact model.
 
 Units
 =====
 
-Each unit is one module in ``rtl/<module>.sv``. The depths are the register stages from
-input to output of each unit. The planned column is the plan's, and the RTL column is
-what the unit's RTL declares now. The final figures replace both once the top level is
-complete.
+Each unit is one module in its own file. The depths are the register stages from input
+to output of each unit, as built.
 
-====================  ===================  ==========================================  =========  =====
-unit                  module               job                                         planned    RTL
-====================  ===================  ==========================================  =========  =====
-video in              itm_video_in         pin registers, frame acceptance, line       2          2
+====================  ===================  ==========================================  ==========
+unit                  module               job                                         depth
+====================  ===================  ==========================================  ==========
+video in              itm_video_in         pin registers, frame acceptance, line       2
                                            period, line timer, synthetic line
 output timing         itm_video_timing     output flags, RGB read tap, frame end       none
-linearizer            itm_linearizer       gamma-2.4 EOTF per channel by segmented     4          5
-                                           table and interpolation, shared exponent
-luma                  itm_luma             Y12 from the output of lin_a                2          3
-luma line buffer      itm_luma_linebuf     two luma lines, three-row column stream     3          3
+luma                  itm_luma             Y12 from the 10-bit codes                   3
+luma line buffer      itm_luma_linebuf     two luma lines, three-row column stream     3
 RGB line buffer       itm_rgb_linebuf      10-bit RGB, one line plus slack             one line
-highlight mask        itm_highlight_mask   3x3 maximum, self-guided filter, mask,      18 to 22   21
+highlight mask        itm_highlight_mask   3x3 maximum, self-guided filter, mask,      21
                                            window column x+1 included
 histogram             itm_histogram        128 bins, read-increment-write every pixel  side path
 zone statistics       itm_zone_stats       sum and maximum of 16 x 8 zones             side path
 curve generator       itm_curve_generator  scene cut, curve build, filter, rewrite     blanking
-curve RAM             itm_curve_ram        curve lookup port and generator port        2          2
-expansion             itm_expansion        curve gain, saturation compensation,        13 to 15   11
+curve RAM             itm_curve_ram        curve lookup port and generator port        2, inside
+                                                                                       expansion
+linearizer            itm_linearizer       gamma-2.4 EOTF per channel by segmented     5
+                                           table and interpolation, shared exponent
+expansion             itm_expansion        curve gain, saturation compensation,        11
                                            highlight boost
-color matrix          itm_color_matrix     BT.709 to BT.2020                           3          2
-PQ encoder            itm_pq_encoder       segmented table with interpolation          4 to 5     4
+color matrix          itm_color_matrix     BT.709 to BT.2020                           3
+PQ encoder            itm_pq_encoder       segmented table with interpolation          4
 output registers      itm                  vo_* pin registers                          1
 ring node             itm_ring_node        frames, forwarding, hop count, alignment    ring
 ring registers        itm_ring_regs        shadows, status copy, access registers      ring
 crossings             itm_config_cdc,      configuration, status and access            both
                       itm_status_cdc,      transfers
                       itm_access_cdc
-====================  ===================  ==========================================  =========  =====
+====================  ===================  ==========================================  ==========
 
 Two rules keep every stage inside the 952 ps period at the slow corner. Every multiplier
-is split over two register stages, and no SRAM output feeds logic before a register. We
-aim for about 25% slack at synthesis, which is roughly twelve levels of complex logic or
-a 24-bit adder per stage.
+is split over two register stages, with its partial products reduced in carry-save form
+in the first (itm_compressor) and the final addition in the second. No SRAM output feeds
+logic before a register. We aim for about 25% slack at synthesis, which is roughly twelve
+levels of complex logic or a 24-bit adder per stage.
+
+Input luma
+----------
+
+Each channel's share of Y12, that is 4095 times its BT.709 weight times its linear value,
+comes from a 64-entry table indexed by the top six bits of its code and is interpolated
+by the low four bits. The three shares and a rounding constant are summed in carry-save
+form, and Y12 is within 1 of round(4095 x Y). Computing luma from the codes saves a
+second linearizer on the input side.
 
 Linearizer
 ----------
 
-A code is split into octaves by its leading one. Each octave has up to 16 sub-segments,
-and the small octaves, where a segment would hold less than one code, store every code.
-A segment entry holds a base and a delta, and the value is the base plus the delta times
-the code's fraction within the segment, followed by normalization. This is the
+A code is split into octaves by its leading one. Codes below 32 have an entry each, and
+the octaves from 32 to 1023 have 16 sub-segments each. A segment entry holds a base and
+a delta, the best-fit line over the codes of the segment, and the value is the base plus
+the delta times the code's fraction within the segment, followed by normalization. The
+three channels are then shifted in one step to the exponent of the largest. This is the
 two-level segmentation of the reference paper, Section 5.2.1, with sections that follow
-the octaves of the input. The tables are generated by model/gen_tables.py into
-rtl/itm_tables_pkg.sv for every legal ``LINEAR_BITS``.
+the octaves of the input. The table script of the model (``python3 model/gen_tables.py``)
+writes the tables of the linearizer, the input luma and the PQ encoder for every legal
+``LINEAR_BITS`` into a generated package of the RTL.
 
 Highlight mask
 --------------
 
 The mask works on Y12 in a 3x3 window. It takes the maximum of the nine samples and runs
-a radius-1 self-guided filter. It forms the mean and variance over the window, the
-coefficient a = var/(var + eps) as u0.8 from a pipelined restoring divider,
-b = (1 - a) x mean, and q = a x I + b for the centre sample I. The coefficients are not averaged a second time. The mask is the mean of
-q and the maximum, above the knee, scaled by the highlight strength and clamped to
-0 to 255. The divider sets most of the unit's depth.
+a radius-1 self-guided filter, whose coefficients are not averaged a second time. With S1
+the sum and S2 the sum of squares of the window, the variance is kept scaled by 81, as
+n = 9 x S2 - S1^2, so no division by 9 is needed. For the centre sample I:
+
+* k = 81 x max(EPSILON, 1), rounded up to a multiple of 32,
+* a = floor(256 x (n >> 5) / ((n + k) >> 5)), the coefficient var/(var + eps) as u0.8,
+  from an 8-stage restoring divider,
+* mean = (S1 x 7282) >> 16,
+* q = mean + floor(a x (I - mean) / 256),
+* m = (q + maximum) >> 1,
+* mask = min(255, (max(m - HIGHLIGHT_KNEE, 0) x HIGHLIGHT_STRENGTH) >> 8).
+
+The divider sets most of the unit's depth.
 
 Expansion, matrix and PQ
 ------------------------
 
-The curve RAM is indexed by Y12[11:4], and the gain is the word's value plus its slope
-times Y12[3:0] / 16. The gain multiplies the three mantissas. Saturation compensation
-moves each channel away from the pixel's luma by the saturation factor, and the boost
-multiplies by 1 + mask x strength / 2^14. The matrix has positive coefficients whose rows
-sum to 1. The PQ encoder scales by 0.01 (100 nits in 10,000), normalizes, and looks up a
-table segmented by exponent and sub-segment with linear interpolation. Values below the
-table's range give code 0, and values above 10,000 nits give 4095.
+The curve RAM is indexed by Y12[11:4], and the gain is the word's value plus
+(slope x Y12[3:0]) >> 4 with the slope signed, clamped to 0 to 65,535. Saturation
+compensation comes first, on the linear mantissas. With Ys = (871 R + 2929 G + 296 B) / 4096,
+each channel becomes max(0, Ys + ((c - Ys) x SATURATION) >> 6). The gain and the boost
+1 + mask x HIGHLIGHT_STRENGTH / 2^14 are then multiplied into one factor, normalized to
+12 bits, which multiplies all three channels. Saturation compensation is homogeneous in
+the pixel value, so in real arithmetic this equals the order gain, saturation, boost.
+The expansion reads HIGHLIGHT_STRENGTH with the mask as the pixel enters and SATURATION
+six clocks later, and both change only when a new frame's configuration is applied.
+
+The matrix coefficients are in units of 2^-14 and every row sums to 2^14. Each output
+is computed as its own input plus two weighted channel differences, which equals the
+full 3x3 product exactly and needs six constant multipliers instead of nine.
+
+The PQ encoder normalizes each channel and scales it by 0.01 (100 nits in 10,000). Its
+table has 8 sub-segments in each octave of exponents 9 to 42, with values in quarter
+codes, interpolated by the next 8 bits and rounded to 12 bits. A channel below the
+table's range (exponent above 42) gives code 0, and one above it (exponent below 9)
+gives 4095.
 
 Latency
 =======
@@ -200,32 +246,29 @@ pins to the output pixel (x, y) at the pins. D includes the one clock of the win
 right-hand column, so the latency is T + D for every pixel, the synthetic last line
 included.
 
-The requirement allows one line plus 80 clocks, 3,969 clocks at T = 3,889. We hold D at
-78 at most, which leaves two clocks of the 80 unassigned, so that a one-clock difference
-in how the two ends of the measurement are counted cannot fail the goal. The longest
-chain through the depths is the following. The RGB line buffer read and ``lin_b`` run
-beside the mask and join it at the expansion, so they add nothing.
+The requirement allows one line plus 80 clocks, 3,969 clocks at T = 3,889. The chain of
+depths on the post-line path is the following. The RGB line buffer read runs beside the
+luma path and the mask, and adds nothing.
 
-==========================================  ==============  ==========
-stage on the post-line path                 planned clocks  RTL now
-==========================================  ==============  ==========
-video in                                    2               2
-lin_a                                       4               5
-luma                                        2               3
-luma line buffer                            3               3
-window column x+1 and highlight mask        19 to 23        21
-expansion                                   13 to 15        11
-color matrix                                3               2
-PQ encoder                                  4 to 5          4
-output registers                            1               1
-D                                           51 to 58        52
-limit                                       78              78
-reserve for stages that closure adds        20 to 27        26
-==========================================  ==============  ==========
+==========================================  ======
+stage on the post-line path                 clocks
+==========================================  ======
+video in                                    2
+luma                                        3
+luma line buffer                            3
+window column x+1 and highlight mask        21
+linearizer                                  5
+expansion, curve read included              11
+color matrix                                3
+PQ encoder                                  4
+output registers                            1
+D                                           53
+limit                                       80
+reserve for stages that closure adds        27
+==========================================  ======
 
-The RTL column assumes one output register and nothing else between the units, which
-holds until the top level is written. The final D is stated in the interface
-specification, and the testbench measures the latency as ``FIGURE latency_clocks``.
+So the latency is 3,942 clocks at T = 3,889. The testbench's workload run measures it as
+``FIGURE latency_clocks`` and reports 3,942.
 
 Statistics and curve generator
 ==============================
@@ -234,63 +277,103 @@ The histogram has 128 bins of Y12[11:5]. Every valid input pixel reads its bin,
 increments it two clocks later and writes it back in the next clock, one pixel per
 clock. The three newer counts still in the pipeline are forwarded, so a pixel of the
 same bin as one in flight takes its count from the pipeline, and the read of a bin that
-is written in the same clock is suppressed and never used. Each 64-bit word holds an
-8-bit frame tag, the block's own 24-bit count and, in linked mode, the partner's 24-bit
-count. A word whose tag differs from the current frame's counts as zero, so the bins need
-no clear at the start of a frame.
+is written in the same clock is suppressed and never used.
 
 The zone statistics split the frame into a 16 x 8 grid of zones of ``ZONE_WIDTH`` by
 ``ZONE_HEIGHT`` pixels. Columns past the 16th count into the last column and rows past
 the 8th into the last row. For each zone the block keeps the sum and the maximum of Y12,
 for this frame and the last one, in the zone RAM, whose top address bit is the frame
 parity. Each line is cut into runs at the zone borders, and every finished run is added
-to its zone word by one read-modify-write. Zone words carry a tag too.
+to its zone word by one read-modify-write.
 
-The generator starts when the line timer ends the frame, T clocks after the last
-``vi_sol``. It runs these steps, with the clock counts of the current RTL:
+Both RAMs tag their words with the frame index modulo 256. A word whose tag differs from
+the current frame's counts as zero, so neither RAM needs a clear at the start of a frame.
 
-1. Drain (24 clocks), for the statistics still in flight.
-2. Scene-cut test and histogram sum (263 clocks). A zone has changed if its sum differs
-   from the last frame's by more than ``CUT_ZONE_THRESHOLD`` times the area of a full
-   zone, and the frame is a scene cut if at least ``CUT_COUNT_THRESHOLD`` zones have
-   changed. Meanwhile a sequential divider forms one reciprocal of the pixel count, and
-   then the frame's mean. The mean, the maximum and the decision go to the status
-   registers.
+=====================  =====  =======  ==========================================
+word                   bits   field    content
+=====================  =====  =======  ==========================================
+histogram bin          63:56  tag      frame index modulo 256
+                       55:32  own      this block's count
+                       31:8   partner  partner's count in linked mode, else 0
+                       7:0             0
+zone statistics        63:56  tag      frame index modulo 256
+                       55:44  max      maximum Y12 of the zone
+                       43:0   sum      sum of Y12, saturating
+phase 1 result         63:56  tag      frame index modulo 256
+                       55:32           0
+                       31:16  even     filtered gain at boundary 2j
+                       15:0   odd      filtered gain at boundary 2j + 1
+=====================  =====  =======  ==========================================
+
+The generator starts when the line timer ends the frame, T clocks after its last
+``vi_sol``. It runs these steps:
+
+1. Drain (24 clocks), for the statistics still in flight. The scene-cut limit is formed
+   meanwhile.
+2. Scene-cut test (262 clocks). A zone has changed if its sum differs from the last
+   frame's by more than ``CUT_ZONE_THRESHOLD`` x ``ZONE_WIDTH`` x ``ZONE_HEIGHT``, the
+   area of a full zone, and the frame is a scene cut if at least ``CUT_COUNT_THRESHOLD``
+   zones have changed. In parallel the generator sums the 128 bins into the pixel count
+   N and forms one reciprocal of it with a sequential divider. Then the same divider forms
+   the frame's mean, the sum of the zone sums (each and the total saturated at 36 bits)
+   divided by the pixel count and capped at 4,095. The maximum, the mean and the decision
+   go to the status registers.
 3. In linked mode, a wait for the host's exchange (see the interface specification).
 4. A wait until the last output pixel of the frame has left, since phase 1 reads the
    curve that the output is still using.
 5. Phase 1 (276 clocks). The generator reads the 128 bins, forms the cumulative
-   distribution and derives the gain at the 257 segment boundaries. The gain runs from
-   ``GAIN_LOW`` at black to ``GAIN_HIGH`` at the top along the square of the normalized
-   cumulative count, so luma levels that hold many pixels get the steeper part of the
-   curve. Each gain is moved from the old curve's value towards the new one by
-   ``FILTER_STRENGTH`` / 256, all the way on a scene cut. The results go packed into the
-   older half of the zone RAM, which the scene-cut test has already read, so the
-   generator needs no large register file. Each bin is cleared after it has been read.
-6. Phase 2 (about 260 clocks, two words for each zone RAM word). The generator writes the
-   256 curve words, from the top down, each with its value and the slope to the next
-   boundary.
+   distribution and derives the gain at the 257 segment boundaries. Each gain is moved
+   from the old curve's value towards the new one by ``FILTER_STRENGTH`` / 256, all the
+   way on a scene cut. The results go, two to a word (boundaries 2j and 2j + 1 in word j),
+   into the older half of the zone RAM, which the scene-cut test has already read, so the generator needs no large
+   register file. Every bin is cleared after it has been read, and all 128 words of the
+   older zone half are rewritten.
+6. Phase 2 (259 clocks, two for each zone word). The generator writes the 256 curve
+   words, from the top down, each with its value and the slope to the next boundary.
+
+The gain rule of phase 1 runs from ``GAIN_LOW`` at black to ``GAIN_HIGH`` at the top
+along the square of the normalized cumulative count, so luma levels that hold many
+pixels get the steeper part of the curve. In integers, N is shifted left by s until its
+bit 31 is set, and R = (2^33 - 1) // (N << s >> 15). For boundary 2b (Y12 = 32b), with
+c the count of the bins below b:
+
+* C = (((c << s) >> 15) x R) >> 17, the cumulative fraction in 16 bits,
+* G = ``GAIN_LOW`` + floor((``GAIN_HIGH`` - ``GAIN_LOW``) x ((C x C) >> 16) / 2^16),
+  signed,
+* G at boundary 256 is ``GAIN_HIGH``, and an odd boundary takes the mean of its two
+  neighbours, rounded down,
+* the filtered gain is old + floor((G - old) x w / 256), with w = ``FILTER_STRENGTH``
+  (values above 256 act as 256) or 256 on a scene cut, and old the value of the old
+  curve word, or the kept gain of boundary 256,
+* the slope of word i is the filtered gain of boundary i+1 minus that of boundary i,
+  saturated to -32,768 and 32,767.
+
+In linked mode N and c use the sum of the own and the partner count of each bin. A bin
+whose partner count the host has not written in this frame counts 0 for the partner.
 
 A ``vi_sof`` before phase 2 abandons the build and keeps the old curve. One during phase 2
-lets it finish, with the output's reads first. Both set SHORT_BLANK (LINK_LATE in linked
-mode).
+lets it finish, with the output's reads first, and the new frame's zone updates are
+dropped until it ends. Both set SHORT_BLANK, or LINK_LATE in linked mode.
 
-The minimum vertical blanking Vb follows from this sequence. Counted from the last valid
-input pixel, the generator starts after T - W + 2 clocks and needs about 290 clocks
-before phase 1 (steps 1 and 2, with the reciprocal inside step 2). Phase 1 also waits
-for the last output pixel, which leaves T + D clocks after that input pixel. Phases 1 and
-2 then take about 540 clocks. So the curve is complete after about
-max(T - W + 830, T + D + 540) clocks, which is at most about T + 820 (with W = 16). The
-interface specification asks for max(2,000, 2T), which covers this for every legal T.
-For T up to 1,180 the 2,000 clocks exceed T + 820, and for T above 820, 2T does. The
-closest case is T = 1,000 with W = 16, which leaves about 180 clocks. With that blanking
-phase 2 also ends before the next ``vi_sof``, so the next frame's output never meets the
-rewrite.
+The minimum vertical blanking follows from this sequence. The line timer ends the frame
+T clocks after its last ``vi_sol``, about T - W clocks after its last valid pixel, and
+steps 1 and 2 take 286 clocks. Phase 1 cannot start before the last output pixel has
+left, T + D clocks after the last valid input pixel, and phases 1 and 2 take 535 clocks
+together. So the curve is complete about max(T - W + 823, T + D + 535) clocks after the
+last valid pixel, which is at most T + 807 (with W = 16). The interface specification
+asks for max(2,000, 2T). For T up to 1,000 the 2,000 clocks exceed T + 807, and above
+1,000, 2T does. The closest case is T = 1,000 with W = 16, which leaves about 190 clocks.
+With that blanking phase 2 also ends before the next ``vi_sof``, so the next frame's zone
+updates and output never meet the rewrite.
 
-In linked mode, the generator waits after the scene-cut test until the host has
-exchanged the histograms and the scene-cut decision over the ring, and phase 1 then uses
-the sum of the own and partner counts. The two mappers of an 8K frame therefore build the
-same curve and leave no seam at column 3,840.
+In linked mode, the generator waits after the scene-cut test with HIST_READY set, about
+290 clocks after the frame has ended, until the host has exchanged the histograms and
+the scene-cut decision over the ring. The two mappers of an 8K frame therefore build the
+same curve and leave no seam at column 3,840. The build finishes about 730 clocks after
+LINK_GO, inside the 1,000 clocks that the interface specification asks for before the
+next ``vi_sof``. The exchange itself takes ten ring frames per bin for two mappers, about
+53,800 pixel clocks for 128 bins, so the minimum vertical blanking in linked mode is
+about 55,200 clocks at full width.
 
 Memories
 ========
@@ -311,10 +394,10 @@ fakeram7_256x32     1      curve, 16-bit value and 16-bit slope         one read
 
 Each macro sits behind a wrapper module of our own (itm_sram_256x256, itm_sram_128x64_rf,
 itm_sram_256x64, itm_sram_256x32), and each macro type has a behavioural model of our own
-in tb/models. We need our own models because the kit's fakeram models OR a write into
-the old word and its fakeregfile model has other ports than the LEF. The models replace
-the word on a write, return read data one clock after the address, and flag a read and
-a write of one address in the same cycle, which the design never issues.
+for the testbenches. We need our own models because the kit's fakeram models OR a write
+into the old word and its fakeregfile model has other ports than the LEF. The models
+replace the word on a write, return read data one clock after the address, and flag a
+read and a write of one address in the same cycle, which the design never issues.
 
 Luma line buffer. The two macros hold the two previous lines. While line y+1 arrives,
 the block reads word k+1 of both stored lines at the same address in the 14th clock of
@@ -327,12 +410,12 @@ into the horizontal blanking, which is why the interface specification asks for 
 16 clocks of it. The top and bottom rows are replicated from the stored lines, and the
 synthetic last line is read from the memories alone.
 
-RGB line buffer. The RGB of pixel (x, y) is needed about 25 clocks after input
-(x, y+1) arrives, to meet the mask, and an in-place buffer would already have overwritten
-it. The two macros therefore form one circular buffer of 512 words. The write pointer
-advances by the line's word count (480 words for 3,840 pixels), and the read trails it
-by exactly one line. The 32 spare words give 256 clocks of slack against the overwrite.
-The write and the read take different fixed slots of each 8-clock word period.
+RGB line buffer. The RGB of pixel (x, y) is needed 29 clocks after input (x, y+1) has
+reached the pins, to meet the mask, and an in-place buffer would already have
+overwritten it. The two macros therefore form one circular buffer of 512 words. The write
+pointer advances by the line's word count (480 words for 3,840 pixels), and the read
+trails it by exactly one line. The 32 spare words give 256 clocks of slack against the
+overwrite. The write and the read take different fixed slots of each 8-clock word period.
 
 Histogram. The 1R1W register file takes a read and a write every clock, which is why it
 is the only register file. The forwarding described above keeps same-bin updates exact.
@@ -340,11 +423,12 @@ In blanking the curve generator owns both ports.
 
 Zone RAM. Zone crossings are at least 8 clocks apart because ``ZONE_WIDTH`` is clamped
 to at least 8, so the single port has time for the read and the write of each crossing.
-The scene-cut test and phase 1 use it only in vertical blanking.
+The scene-cut test and both phases use it only in vertical blanking.
 
-Curve RAM. The output side reads one word per output pixel and has priority. The
-generator writes only in phase 2, between output frames, in cycles without an output
-read.
+Curve RAM. The output side reads one word per output pixel and has priority. Phase 1
+reads the old curve, and phase 2 writes the new one, both between output frames and in
+cycles without an output read. After a pixel reset the generator writes the default
+curve, a gain of 1.0 in every segment (value 1024, slope 0).
 
 Clock domains and crossings
 ===========================
@@ -354,20 +438,29 @@ SoC delivers already synchronized to its clock, so every flip-flop has a synchro
 reset or none (the kit's scan flip-flops have no asynchronous reset). Only control state
 is reset. Each reset is registered at its pin and fanned out through one more register
 stage (itm_reset_tree), and the data behind each port is delayed by the same two
-registers, so that a transfer in the first cycle after a reset is handled.
+registers, so that a transfer in the first cycle after a reset is handled. The ring
+bytes pass two such alignment registers and the node's output register, so a byte is
+forwarded three ring clocks after it arrives.
 
 Three four-phase handshakes cross between the domains, each with a held data word beside
 a synchronized request and acknowledge (itm_sync, three flip-flops into the pixel
 domain, two into the ring domain):
 
 * the configuration crossing (itm_config_cdc) carries a committed register set from the
-  ring side's staging copy into the pixel side's pending copy,
+  ring side's staging copy into the pixel side's pending copy, and the reload request
+  after a pixel reset the other way,
 * the status crossing (itm_status_cdc) carries counters, flags and events the other way,
 * the access crossing (itm_access_cdc) carries linked-mode histogram accesses and their
   results.
 
 Because every crossing is four-phase, a reset of either side returns it to idle without a
-false transfer. The data words are timed with a one-pixel-period maximum delay and no hold
+false transfer. The handshake synchronizers have no reset, so that each side sees the
+true state of the other through a reset of its own domain. For the same reason both
+resets must be held together for at least 4 ring clocks at power-up, to flush them. The
+pixel side takes its copy of a held word once, in the first clock in which it sees the
+request, and the ring side changes a held word at the earliest one ring clock after the
+request has dropped. This relies on the ring period (10 ns) being longer than four pixel
+clocks. The data words are timed with a one-pixel-period maximum delay and no hold
 check, as the constraints state.
 
 Floorplan
@@ -397,7 +490,7 @@ stream instead of spreading it over the die.
 .. code-block:: text
 
    north  | HIST >< ZONE | LUMA0 >< LUMA1 | RGB0 >< RGB1 | >< CURVE |        (macro row, 84 um)
-   west   vi_*  video in, lin_a, luma | window, mask | lin_b | expansion, matrix, PQ  vo_*   east
+   west   vi_*  video in, luma | window, mask | linearizer | expansion, matrix, PQ  vo_*   east
    south  pix_clk, pix_rst_n (SW corner)   scan_* (west half)    ring_* (east half)
 
 The macros stand in one row flush with the north core edge, in data-flow order from west
@@ -527,8 +620,8 @@ the row is the densest part of the grid. The strap pitches are set by the first 
 Libraries and cells
 ===================
 
-The restricted Liberty files are derived at build time by scripts/make_libs.py from the
-installed kit, by removing cells only. It removes:
+The restricted Liberty files are derived at build time from the installed kit by the
+library script (``make libs``), which removes cells only. It removes:
 
 * every cell below unit drive (names with ``xp``, for example NAND2xp5 and the HB hold
   buffers),
@@ -541,8 +634,10 @@ Clock buffers and inverters of drive below 4 stay in the libraries for data path
 the clock tree synthesis cell list excludes them. Synthesis maps to LVT only, and
 flip-flops are LVT. SLVT cells come in through timing repair on critical paths and through
 the clock tree. At 50,000 instances the 28% cap allows about 14,000 SLVT instances, of
-which the clock tree takes a few hundred. The cell audit of the routed netlist reports
-the banned instances (there must be none) and the SLVT share.
+which the clock tree takes a few hundred. The cell audit of the routed netlist
+(``make audit``) reports the banned instances (there must be none) and the SLVT share.
+It is seen to fail on three small netlists that hold one banned cell each
+(``make audit-fails``).
 
 Scan
 ====
@@ -574,15 +669,40 @@ port budgets of both modes, the scan ports included, are in the interface specif
 Verification
 ============
 
-The specification and the bit-exact model come first. The self-checking testbench
-(tb/itm_tb.sv) is written from the specification and compares every output pixel and
-every ring byte with vectors from the model. Its runs are ``test=frames``,
-``test=short_blank``, ``test=pix_reset``, ``test=ring_reset``, ``test=ring``,
-``test=stats``, ``test=linked`` and ``test=workload``. The last is a sustained run of
-full-width lines that prints ``FIGURE pixel_rate`` and ``FIGURE latency_clocks`` and
-gives the activity for power. Each unit also has unit tests under tests/unit/ against the
-model. The design review (doc/design_review.rst) lists which run covers each known
-hazard.
+The specification and the bit-exact model come first. The self-checking top-level
+testbench is written from the specification and compares every output pixel and every
+ring byte with vectors from the model, and it checks the output timing and the latency
+itself. The vectors are generated by ``python3 tests/cases/gen_cases.py``, and
+``tests/run_bench.sh`` builds the testbench with Verilator and runs it once for each of
+these runs:
+
+================  =============================================================================
+run               content
+================  =============================================================================
+test=frames       seven frames of several sizes at the minimum vertical blanking, with
+                  configuration changes, so that the curve follows them
+test=short_blank  blanking of 200 clocks, SHORT_BLANK set and cleared, and frames that start
+                  while the last line of the frame before is still due
+test=pix_reset    pixel reset alone in mid-frame with uncommitted writes, a ``vi_sof`` in the
+                  first clock after it, then the reloaded configuration
+test=ring_reset   ring reset alone in the request and acknowledge phases of a transfer, next
+                  to a ``vi_sof``, in the middle of a write frame, and before a pixel reset
+test=ring         every register, clamps, hop counts, gaps, partial frames, back-to-back
+                  commits and commits next to a ``vi_sof``
+test=stats        same-bin streaks, 8 x 1 zones on a line of 20 zones, scene cuts, a curve
+                  whose steps saturate the slope, and a ramp over every curve segment
+test=linked       one mapper in linked mode with the testbench as host and as the other half,
+                  a frame without LINK_GO, and accesses outside the wait
+test=workload     two frames of full-width lines (3,840 pixels in 3,889 clocks)
+================  =============================================================================
+
+The workload run prints ``FIGURE pixel_rate`` (0.987400, output pixels over clocks of
+whole line periods) and ``FIGURE latency_clocks`` (3,942), and it gives the activity for
+power. A second testbench instantiates two mappers in linked mode, feeds them the two
+halves of a frame, plays the host's exchange and compares their curves word for word.
+Each unit also has its own testbench against the model (``make -C tests/unit/<area>``,
+for the areas arith, spatial, stats and ring). The design review lists which test or run
+covers each known hazard.
 
 Open at this stage
 ==================
@@ -592,7 +712,12 @@ Open at this stage
   the power figure calls for them, they will stand only at the roots of subtrees where
   one enable covers many registers (the word registers and the curve generator), behind
   a wrapper whose test enable is ``scan_en`` and whose enable includes the reset.
-* The unit depths and D are planned figures until the RTL is complete.
-* The cell area, and with it the outline, comes from the first synthesis.
+* The first synthesis at ``LINEAR_BITS`` = 16 counted 62,247 cells, a quarter above the
+  planned 50,000. The default moves to 14, which meets the ΔE limits with almost the same
+  margin (see the table under numeric formats).
+* The cell area, and with it the outline, comes from the synthesis at the final
+  ``LINEAR_BITS``.
+* The project's script for insertion delay, skew and port register spread is written
+  with the clock tree stage, since it needs a clock tree to measure.
 * Insertion delay, skew, port register spread, SLVT share, power, IR drop and chain
   lengths are to be measured by the routed runs.
