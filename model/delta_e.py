@@ -59,7 +59,7 @@ def run_pass(cube, gain, saturation, strength, linear_bits, truncate):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--linear-bits", type=int, default=16, choices=range(14, 19))
+    parser.add_argument("--linear-bits", type=int, default=pixel.LINEAR_BITS, choices=range(14, 19))
     parser.add_argument("--gains", type=float, nargs="+", default=[1.0, 4.0])
     parser.add_argument("--saturation", type=int, default=80, help="u2.6, 64 = 1.0")
     parser.add_argument("--truncate-tables", type=int, default=0, metavar="BITS",

@@ -11,6 +11,9 @@ import numpy as np
 
 import gen_tables
 
+# Mantissa width of the block, the RTL parameter's default
+LINEAR_BITS = 14
+
 EXP_BIAS = gen_tables.EXP_BIAS
 EXP_ZERO = gen_tables.EXP_ZERO
 
@@ -85,7 +88,7 @@ def _pq_arrays(truncate=0):
     return value, slope, table["last_exponent"]
 
 
-def lin_interpolate(code, linear_bits=16, truncate=0):
+def lin_interpolate(code, linear_bits=LINEAR_BITS, truncate=0):
     """Code to (interpolated table value, octave): the first three linearizer stages."""
     base, delta, _ = _lin_arrays(linear_bits, truncate)
     code = _int(code)
@@ -100,7 +103,7 @@ def lin_interpolate(code, linear_bits=16, truncate=0):
     return np.where(code == 0, 0, value), octave
 
 
-def linearize(rgb10, linear_bits=16, truncate=0):
+def linearize(rgb10, linear_bits=LINEAR_BITS, truncate=0):
     """10-bit RGB to block float (E, [m_r, m_g, m_b])."""
     base_bits = linear_bits + gen_tables.LIN_GUARD_BITS
     _, _, octave_exponent = _lin_arrays(linear_bits, truncate)
@@ -171,7 +174,7 @@ def saturation_compensate(mantissas, saturation):
     return result
 
 
-def expansion(exponent, mantissas, y12, mask8, curve_word, saturation, strength, linear_bits=16):
+def expansion(exponent, mantissas, y12, mask8, curve_word, saturation, strength, linear_bits=LINEAR_BITS):
     """Curve gain, saturation compensation and highlight boost on a block float pixel.
 
     The gain and the boost are one scalar, applied after saturation compensation, which is
@@ -194,7 +197,7 @@ def expansion(exponent, mantissas, y12, mask8, curve_word, saturation, strength,
     return np.where(zero, EXP_ZERO, out_exponent), out
 
 
-def color_matrix(exponent, mantissas, linear_bits=16):
+def color_matrix(exponent, mantissas, linear_bits=LINEAR_BITS):
     """BT.709 to BT.2020 on the mantissas, rounded; the exponent is kept."""
     out = []
     for row in MATRIX:
@@ -203,7 +206,7 @@ def color_matrix(exponent, mantissas, linear_bits=16):
     return _int(exponent), out
 
 
-def pq_encode(exponent, mantissas, linear_bits=16, truncate=0):
+def pq_encode(exponent, mantissas, linear_bits=LINEAR_BITS, truncate=0):
     """Each channel normalized on its own, then the PQ table by exponent and sub-segment."""
     value_table, slope_table, last_exponent = _pq_arrays(truncate)
     codes = []
@@ -233,7 +236,7 @@ def _field(cfg, name):
     return getattr(cfg, name)
 
 
-def pixel_path(rgb10, y12, mask8, curve_word, saturation, strength, linear_bits=16, truncate=0):
+def pixel_path(rgb10, y12, mask8, curve_word, saturation, strength, linear_bits=LINEAR_BITS, truncate=0):
     """Vectorized output path: linearizer, expansion, matrix, PQ."""
     exponent, mantissas = linearize(rgb10, linear_bits, truncate)
     exponent, mantissas = expansion(exponent, mantissas, y12, mask8, curve_word, saturation, strength, linear_bits)
@@ -241,7 +244,7 @@ def pixel_path(rgb10, y12, mask8, curve_word, saturation, strength, linear_bits=
     return pq_encode(exponent, mantissas, linear_bits, truncate)
 
 
-def pixel_out(rgb10, y12, mask8, curve_word, cfg, linear_bits=16):
+def pixel_out(rgb10, y12, mask8, curve_word, cfg, linear_bits=LINEAR_BITS):
     """12-bit PQ BT.2020 (r, g, b) of one output pixel."""
     codes = pixel_path(rgb10, y12, mask8, curve_word, _field(cfg, "saturation"),
                        _field(cfg, "highlight_strength"), linear_bits)

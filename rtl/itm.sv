@@ -8,7 +8,7 @@ module itm
   import itm_pkg::*;
   import itm_arith_pkg::*;
 #(
-  parameter int LINEAR_BITS = 16
+  parameter int LINEAR_BITS = 14
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
