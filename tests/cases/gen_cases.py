@@ -244,6 +244,16 @@ def case_frames():
             case.configure(start + 300, saturation=64, highlight_strength=40, epsilon=400, filter_strength=256)
         case.blank()
     case.read_status(case.settled())
+
+    # Wide frames at the top of the gain range with the strongest boost, so that the gain
+    # and boost product reaches its top bit, and the curve build of each frame falls inside
+    # the time of its last output line unless it waits for that line
+    case.configure(case.clock - 700, highlight_strength=255, highlight_knee=0, gain_low=60000, gain_high=0xFFFF,
+                   filter_strength=128)
+    for level in (0.5, 0.8, 0.3, 0.6, 0.4):
+        case.frame(textured(case.rng, 3, 512, level), 544)
+        case.blank()
+    case.read_status(case.settled())
     return case
 
 
@@ -314,6 +324,15 @@ def case_pix_reset():
     case.blank()
     case.frame(textured(case.rng, 6, 32, 0.3), 64)
     case.blank()
+    case.read_status(case.settled())
+
+    # Frame starts at the last clock of the post-reset window, which drops the frame, and
+    # at the first clock after it, which is accepted
+    for offset in (itm.spatial.POST_RESET_CLOCKS - 1, itm.spatial.POST_RESET_CLOCKS):
+        reset_start = max(case.clock, itm.pix_clock_of_ring(len(itm.ring_pins(case.stimulus.ring))) + 400)
+        case.pixel_reset(reset_start, 8)
+        case.frame(textured(case.rng, 4, 32, 0.6), 64, start=reset_start + 8 + offset)
+        case.blank()
     case.read_status(case.settled())
     return case
 
@@ -492,6 +511,20 @@ def case_stats():
     ramp = np.array((luma_ramp(case.rng) * 4)[:height * width]).reshape(height, width, 3)
     case.frame(ramp, period)
     case.blank()
+
+    # Zones of one line: only lines 5 and 6 change, which is a cut only if each line
+    # counts into a zone row of its own
+    case.configure(case.clock - 700, cut_count_threshold=32, filter_strength=64, gain_low=1024, gain_high=8192)
+    dark = np.full((height, width, 3), 100)
+    case.frame(dark, period)
+    case.blank()
+    bands = dark.copy()
+    bands[5:7] = 900
+    case.frame(bands, period)
+    case.blank()
+    case.read_status(case.settled())
+    case.frame(textured(case.rng, height, width, 0.5), period)
+    case.blank()
     return case
 
 
@@ -599,6 +632,70 @@ def case_linked():
     return case
 
 
+def write_linked_pair(folder):
+    """Two linked mappers, each fed one half of every frame, for tb/itm_linked_tb.sv.
+
+    The first two frames are exchanged, the first with a scene cut in the bright half
+    only, the second without one, so the filter runs. The third feeds the same lines to
+    both halves, whose outputs must then agree word for word.
+    """
+    rng = np.random.default_rng(9)
+    width, height, period = 64, 8, 96
+    values = {"linked": 1, "zone_width": 8, "zone_height": 1, "filter_strength": 128,
+              "cut_zone_threshold": 1000, "cut_count_threshold": 16, "highlight_strength": 96,
+              "gain_low": 1024, "gain_high": 8192}
+    config = dict(ring.DEFAULT_CONFIG, **values)
+    settings = itm.stats_config(config)
+
+    ramp = luma_ramp(rng)
+    ramp = np.array((ramp * (1 + width * height // len(ramp)))[:width * height]).reshape(height, width, 3)
+    frames = [(textured(rng, height, width, 0.9), textured(rng, height, width, 0.05), True),
+              (textured(rng, height, width, 0.85), textured(rng, height, width, 0.1), True),
+              (ramp, ramp, False)]
+
+    states = [stats.State(), stats.State()]
+    flags = []
+    pixels = []
+    expected = []
+    counts = []
+    for left, right, exchanged in frames:
+        images = (left, right)
+        lumas = [itm.frame_luma(image) for image in images]
+        for image, luma, state in zip(images, lumas, states):
+            pixels.extend((int(r) << 20) | (int(g) << 10) | int(b) for r, g, b in image.reshape(-1, 3))
+            expected.extend(int(value) for value in itm.frame_output(image, luma, state.curve_words(), config).reshape(-1))
+        bins = [stats.histogram(luma.tolist()) for luma in lumas]
+        counts.extend(bins[0] + bins[1])
+        if not exchanged:
+            flags.append(0)
+            continue
+        own = [stats.scene_cut(stats.zone_stats(luma.tolist(), settings), state.zones, settings)[0]
+               for luma, state in zip(lumas, states)]
+        cut = own[0] | own[1]
+        states = [stats.run_frame(lumas[i].tolist(), settings, states[i], partner=bins[1 - i], link_cut=cut)[0]
+                  for i in range(2)]
+        if states[0].curve_words() != states[1].curve_words() or states[0].top != states[1].top:
+            raise itm.UnsafeStimulus("the two linked curves differ in the model")
+        flags.append(1 | (cut << 1) | (own[0] << 2) | (own[1] << 3))
+    if [flag >> 1 & 1 for flag in flags[:2]] != [1, 0]:
+        raise itm.UnsafeStimulus(f"scene cuts of the exchanged frames are {flags[:2]}, expected a cut and then none")
+
+    setup = [width, height, period, len(frames), len(values)]
+    setup += [(ADDRESS[name] << 16) | value for name, value in values.items()]
+    setup += flags
+    files = {
+        ".setup": [hex_line(value, 8) for value in setup],
+        ".pixels": [hex_line(value, 8) for value in pixels],
+        ".expect": [hex_line(value, 9) for value in expected],
+        ".hist": [hex_line(value, 6) for value in counts],
+    }
+    for suffix, lines in files.items():
+        with open(str(folder / "linked_pair") + suffix, "w") as handle:
+            handle.write(HEADER)
+            handle.writelines(lines)
+    print(f"linked_pair: {len(frames)} frames of {width} x {height} per mapper, flags {flags}")
+
+
 def case_workload():
     """Sustained full-width lines: 3,840 pixels in 3,889 clocks, two frames."""
     case = Case("workload", 8)
@@ -625,10 +722,13 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*", default=list(CASES) + ["linked_pair"])
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     args = parser.parse_args()
     for name in args.names:
+        if name == "linked_pair":
+            write_linked_pair(args.out)
+            continue
         case = CASES[name]()
         expected = case.write_files(args.out)
         pixels = sum(len(line.pixels) for line in expected.lines)
