@@ -1,0 +1,157 @@
+# ITM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR ?= build/itm
+export LIB_DIR ?= build/libs
+export DESIGN_JSON ?= design.json
+
+THREADS := 8
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+LOGS := $(BUILD_DIR)/logs
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+LIBS := $(LIB_DIR)/cells.json
+SYNTH := $(BUILD_DIR)/1_synth.v
+FLOORPLAN := $(BUILD_DIR)/2_floorplan.odb
+PDN := $(BUILD_DIR)/2_pdn.odb
+PLACE := $(BUILD_DIR)/3_place.odb
+CTS := $(BUILD_DIR)/4_cts.odb
+ROUTE := $(BUILD_DIR)/5_route.odb
+FINAL := $(BUILD_DIR)/6_final.odb
+GDS := $(BUILD_DIR)/6_final.gds
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so a new date alone redoes nothing.
+STAMPS := $(BUILD_DIR)/stamps
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+FORCE:
+
+.PHONY: model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.DELETE_ON_ERROR:
+
+# Libraries
+libs: $(LIBS)
+$(eval $(call stamp,libs,scripts/make_libs.py))
+$(LIBS): $(STAMPS)/libs
+	python3 scripts/make_libs.py --out $(LIB_DIR)
+
+# Synthesis
+synth: $(SYNTH)
+$(eval $(call stamp,synth,flow/synth.tcl $(DESIGN_JSON) $(RTL) $(LIBS)))
+$(SYNTH): $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
+	@tail -n 4 $(BUILD_DIR)/reports/synth_stat.txt
+
+# Physical stages
+# A constraint that matches nothing stops the stage.
+define openroad_stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
+	@! grep -E "STA-[0-9]+\] .*(not found|matches no)" $(LOGS)/$(2).log
+endef
+
+floorplan: $(FLOORPLAN)
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl flow/lib.tcl constraints/itm_flow.sdc $(SYNTH)))
+$(FLOORPLAN): $(STAMPS)/floorplan
+	$(call openroad_stage,flow/floorplan.tcl,2_floorplan)
+
+pdn: $(PDN)
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/lib.tcl $(FLOORPLAN)))
+$(PDN): $(STAMPS)/pdn
+	$(call openroad_stage,flow/pdn.tcl,2_pdn)
+
+place: $(PLACE)
+$(eval $(call stamp,place,flow/place.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/lib.tcl constraints/itm_flow.sdc $(PDN)))
+$(PLACE): $(STAMPS)/place
+	$(call openroad_stage,flow/place.tcl,3_place)
+$(BUILD_DIR)/3_place.v $(BUILD_DIR)/3_place.def: $(PLACE)
+
+cts: $(CTS)
+$(eval $(call stamp,cts,flow/cts.tcl flow/lib.tcl constraints/itm_flow.sdc $(PLACE)))
+$(CTS): $(STAMPS)/cts
+	$(call openroad_stage,flow/cts.tcl,4_cts)
+
+route: $(ROUTE)
+$(eval $(call stamp,route,flow/route.tcl flow/lib.tcl constraints/itm_flow.sdc $(CTS)))
+$(ROUTE): $(STAMPS)/route
+	$(call openroad_stage,flow/route.tcl,5_route)
+
+final: $(FINAL)
+$(eval $(call stamp,final,flow/finish.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
+$(FINAL): $(STAMPS)/final
+	$(call openroad_stage,flow/finish.tcl,6_final)
+$(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.def: $(FINAL)
+
+gds: $(GDS)
+$(eval $(call stamp,gds,flow/stream.sh $(FINAL)))
+$(GDS): $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	bash flow/stream.sh 2>&1 | tee $(LOGS)/6_stream.log
+
+# Clock tree figures on the routed design at every corner
+clock-check: $(FINAL) $(LIBS)
+	python3 scripts/clock_tree_check.py $(FINAL) --log $(BUILD_DIR)/reports/clock_tree
+
+# The placed database has no tree yet, so the check must fail on it.
+clock-check-fails: $(PLACE) $(LIBS)
+	@if python3 scripts/clock_tree_check.py $(PLACE) --parasitics estimate; then \
+		echo "clock_tree_check passed a design without a clock tree"; exit 1; \
+	else echo "clock_tree_check failed on the placed design, as it must"; fi
+
+# Checks
+AUDIT_NETLIST ?= $(BUILD_DIR)/3_place.v
+audit: $(AUDIT_NETLIST) $(LIBS)
+	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(AUDIT_NETLIST)
+
+# Each test netlist holds exactly one banned cell, which the audit must find.
+AUDIT_CASES := tests/cases/audit_banned.v tests/cases/audit_banned_ao.v tests/cases/audit_clock.v
+audit-fails: $(LIBS)
+	@for netlist in $(AUDIT_CASES); do \
+		if python3 scripts/cell_audit.py --libs $(LIB_DIR) --clocks clk $$netlist; then \
+			echo "cell_audit passed $$netlist"; exit 1; \
+		else echo "cell_audit failed on $$netlist, as it must"; fi; \
+	done
+
+check-floorplan: $(PLACE)
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --report $(BUILD_DIR)/reports/floorplan.json
+
+check-floorplan-fails:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --report tests/cases/floorplan_bad.json; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan failed on tests/cases/floorplan_bad.def, as it must"; fi
+
+early: $(PLACE)
+	signoff run signoff/itm.toml --early $(PLACE)
+
+# Continuous integration
+# Model and table checks, unit benches, the sign-off function groups, and the
+# flow through placement with its early sign-off and floorplan checks.
+ci: model-check unit audit-fails check-floorplan-fails clock-check-fails reset-x reset-x-fails
+	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) check-floorplan audit early
+
+model-check:
+	python3 model/gen_tables.py --check
+	python3 model/delta_e.py
+
+unit:
+	$(MAKE) -C tests/unit/arith all-bits
+	$(MAKE) -C tests/unit/spatial all
+	$(MAKE) -C tests/unit/stats
+	$(MAKE) -C tests/unit/ring test
+
+# Layout picture
+layout-image: $(PLACE)
+	DEF=$(BUILD_DIR)/3_place.def IMAGE=doc/placement.png klayout -zz -r flow/image.py
+include tests/verify.mk

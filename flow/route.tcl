@@ -1,0 +1,38 @@
+# ITM routing
+
+source flow/lib.tcl
+load_design $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/itm_flow.sdc
+
+# Global route
+# Detailed routing starts only from a global route without overflow.
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build/reports/5_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
+estimate_parasitics -global_routing
+global_connect
+stage_report 5_1_grt
+write_db $build/5_1_grt.odb
+
+# Detailed route
+detailed_route \
+    -output_drc $build/reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# Fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build/5_route.odb
