@@ -4,12 +4,16 @@ Design review
 
 The plan of the block was reviewed before any design work, by reviewers who had only the
 requirements and the plan and whose job was to break it with worked cases. A second round
-on the revised plan found four more cases. Every fix below is written into the
-specification and the interface specification. The last column names the test or run
-that covers each case. Bench runs are those of the top-level testbench (``test=...``),
-unit benches are those of each area (``make -C tests/unit/<area>``), and sign-off checks
-are named as ``signoff`` names them. A cover marked open has no result yet, with the
-reason.
+on the revised plan found four more cases. A third round on the architecture changes
+(input luma by tables, block floating point, 8-bit frame tags and generator phases,
+commit and reload rules, linked mode, the line-period limit and refused frames) found
+eight more, and checking the counter widths of that round against the RTL found one more.
+Every fix below is written into the specification and the interface specification. In the
+first two rounds the last column names the test or run that covers each case, and in the
+third it names the section that carries the fix. Bench runs are those of the top-level
+testbench (``test=...``), unit benches are those of each area
+(``make -C tests/unit/<area>``), and sign-off checks are named as ``signoff`` names them.
+A cover marked open has no result yet, with the reason.
 
 First round
 ===========
@@ -174,8 +178,8 @@ Second round
      - Indexed histogram access over the ring (HIST_INDEX, HIST_OWN, HIST_PARTNER),
        HIST_READY and ACCESS_BUSY in STATUS, LINK_GO with the combined scene cut, a
        deadline of 1,000 clocks before the next ``vi_sof`` with LINK_LATE when it is
-       missed, and a longer minimum vertical blanking in linked mode, about 55,200
-       clocks at full width.
+       missed, and a longer minimum vertical blanking in linked mode, about 61,000
+       clocks at full width as corrected by row 27.
      - ``test=linked`` (every bin exchanged, a subset, a frame without LINK_GO, accesses
        outside the wait), the two-mapper linked-mode testbench, stats unit bench
        (linked case)
@@ -209,6 +213,98 @@ Second round
      - ``test=pix_reset`` (a ``vi_sof`` in the first clock after the reset), spatial
        unit bench (protocol case, a ``vi_sof`` in the last clock of the window and one
        in the first clock after it)
+
+Third round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - A linked-mode host that loops straight back after LINK_GO can still read the
+       ring-side HIST_READY as 1 for up to 16 ring clocks. With LINK_GO in ring clocks 0
+       to 7, a STATUS read captured 6 ring clocks later shows HIST_READY at 1, and the
+       phantom exchange that follows gets fetches of 0 and dropped partner stores. Run on
+       into the next wait, it leaves different curves at the seam.
+     - medium
+     - Step 1 of the host sequence reads FRAME_COUNT before STATUS and proceeds only
+       once FRAME_COUNT has moved past the last frame exchanged.
+     - interface specification, Linked mode
+   * - 22
+     - A one-line frame is timed with T = 3,889, because the block waits that long for
+       line 1, but the blanking rules used the frame's own T. A ``vi_sof`` 2,000 clocks
+       after a one-line frame of 64 pixels is refused as mid-frame.
+     - medium
+     - T counts as 3,889 in every blanking rule for a frame of one line, so such a frame
+       needs at least max(2,000, 2 x 3,889) = 7,778 clocks of vertical blanking.
+     - interface specification, Video input
+   * - 23
+     - The maximum frame height of 2,160 lines excludes the case that linked mode exists
+       for, an 8K frame split in two halves of 3,840 x 4,320.
+     - medium
+     - H goes up to 4,320, with 8K60 quoted beside 4K120 as a full-size case. The own
+       count reaches 16,588,800, below 2^24, and a zone of the whole half at 4,095 sums
+       to 67,931,136,000, below 2^36.
+     - specification, Statistics and curve generator, and interface specification, Video
+       input. No bench run has a 4,320-line frame, which would exceed the testbench's
+       time limit, so the margins rest on the arithmetic.
+   * - 24
+     - The frame pixel count that divides the zone sum total into LAST_MEAN has 23 bits
+       in the zone statistics and the divider, and wraps above 8,388,607 pixels. A half
+       of 8K60 (16,588,800 pixels) reads a LAST_MEAN that is too high or 4,095.
+     - medium
+     - None yet. Widening the counter and the divisor to 24 bits is an RTL change.
+       The effect is stated as a known limitation.
+     - open, pending the RTL change and a unit bench case for a frame above 2^23
+       pixels. Stated in the interface specification, Known limitations.
+   * - 25
+     - If 256 consecutive frames pass without a phase 1 (linked mode with the host
+       stopped, or blanking that abandons every build), the 8-bit frame tag wraps, and
+       histogram bins and zone words untouched since 256 frames earlier count as current.
+     - medium
+     - None in the RTL yet. The host must have every word cleared after such a pause, for
+       example by a pixel reset. The suggested fix scrubs a few words per line in
+       horizontal blanking.
+     - open, since the case was found late and the scrub needs an RTL change with its
+       own tests. Stated in the interface specification, Known limitations.
+   * - 26
+     - A ring reset that outlasts a pixel reset leaves the post-reset window without its
+       reload, while the interface specification said that the reload always arrives
+       within the window.
+     - low
+     - The window still ends after 1,024 clocks. A pixel reset loads the defaults into
+       the active set and empties the pending copy, so frames before the reload run on
+       the defaults, and the reload is applied at the next accepted ``vi_sof``.
+     - interface specification, Resets (Pixel reset alone, Both resets)
+   * - 27
+     - The linked exchange was counted at 40 ring clocks per bin, ignoring that a fetch
+       completes only 10 ring clocks after its byte 3, which gave a minimum vertical
+       blanking of 55,200 pixel clocks.
+     - low
+     - At least 44 ring clocks per bin with two mappers, 5,632 for 128 bins, plus 16 for
+       HIST_READY to become visible. The minimum is about 61,000 pixel clocks (16 lines)
+       for a ring of two mappers, and more with other blocks in the ring.
+     - interface specification, Linked mode, and specification, Statistics and curve
+       generator
+   * - 28
+     - The linearizer exponent of code 1 was given as 40. Code 1 is about 5.97e-8 of
+       white, which lies in the binade of exponent 39.
+     - low
+     - The exponents run from 15 (white) to 39 (code 1).
+     - specification, Numeric formats
+   * - 29
+     - The specification gave ``LINEAR_BITS`` as 16 under Numeric formats and as still
+       open at the end, while the RTL default is 14.
+     - low
+     - The default is stated once as 14, with the synthesis counts behind it (62,247
+       cells at 16, 60,706 at 14), and the open item is removed.
+     - specification, Numeric formats
 
 Items not taken as faults
 =========================

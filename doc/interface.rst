@@ -87,7 +87,7 @@ quantity                                    symbol    minimum          maximum
 active pixels per line, a multiple of 16    W         16               3,840
 line period, the same for every line of     T         W + 16           3,889
 a frame
-lines per frame                             H         1                2,160
+lines per frame                             H         1                4,320
 vertical blanking, from the last valid      Vb        max(2,000, 2T)
 pixel of a frame to the next vi_sof
 vertical blanking in linked mode            Vb        see Linked mode
@@ -101,12 +101,18 @@ it waits 3,889 clocks for line 1, because the frame's T is not known yet. A fram
 3,889 is outside this specification. It ends after its first line, which is output as a
 one-line frame, and its other lines are dropped.
 
-For example, the SoC's full-size input has W = 3,840, T = 3,889 and H = 2,160, with a vertical
-blanking of at least 7,778 clocks (two lines). A testbench frame of W = 64, T = 113 and
-H = 6 needs at least 2,000 clocks of vertical blanking.
+The SoC's two full-size cases are one half of an 8K60 frame (W = 3,840, H = 4,320) and a
+4K120 frame (W = 3,840, H = 2,160), both with T = 3,889 and a vertical blanking of at
+least 7,778 clocks (two lines). A testbench frame of W = 64, T = 113 and H = 6 needs at
+least 2,000 clocks of vertical blanking.
 
-The last line of a one-line frame appears as if the next line had started 3,889 clocks
-after its ``vi_sol``.
+In every blanking rule, T counts as 3,889 for a frame of one line, because the block
+waits that long for line 1. A one-line frame therefore needs a vertical blanking of at
+least max(2,000, 2 x 3,889) = 7,778 clocks, whatever its W. Its last line appears as if
+the next line had started 3,889 clocks after its ``vi_sol``. For example, after a
+one-line frame of W = 64, a ``vi_sof`` 2,000 clocks after the last valid pixel comes
+while the block still waits for line 1, so it is refused as a mid-frame ``vi_sof`` (see
+below) and its whole frame is dropped.
 
 Blanking below the minimum
 --------------------------
@@ -350,14 +356,27 @@ counts and the same scene-cut decision.
 
 The host's sequence for each frame is:
 
-1. Wait until STATUS.HIST_READY is 1 in both mappers. It is set about 290 pixel clocks
-   after the line timer has ended the frame, so at most T + 300 clocks after the last
-   ``vi_sol``.
+1. In each mapper, read FRAME_COUNT and then STATUS, until FRAME_COUNT differs from the
+   value read here for the last exchange and STATUS.HIST_READY is 1. HIST_READY is set
+   about 290 pixel clocks after the line timer has ended the frame, so at most T + 300
+   clocks after the last ``vi_sol``.
 2. Read OWN_CUT of both mappers.
 3. For every bin b from 0 to 127, in each mapper, write b to HIST_INDEX and, once
    STATUS.ACCESS_BUSY is 0, read HIST_OWN_HI and HIST_OWN_LO. Then write the other
    mapper's count to HIST_PARTNER_HI and HIST_PARTNER_LO.
 4. Write LINK_GO to both mappers with bit 0 set to the OR of the two OWN_CUT bits.
+
+The FRAME_COUNT test in step 1 is needed because the ring-side copy of HIST_READY can
+still read 1 for up to 16 ring clocks after LINK_GO has cleared it. A host that loops
+straight back to step 1 could otherwise run a second exchange in the same blanking. Its
+fetches would return 0 and its partner stores would be dropped, and if it ran on into the
+next frame's wait, the two mappers would build from different counts and their curves
+would differ at the seam. For example, with LINK_GO sent to both mappers in ring clocks 0
+to 7, a STATUS read captured 6 ring clocks later can still show HIST_READY at 1.
+FRAME_COUNT moves when the line timer ends the next frame, about 290 pixel clocks before
+that frame's HIST_READY is set, and every status transfer carries both. A STATUS read made
+after a FRAME_COUNT read that has moved therefore never returns the stale HIST_READY,
+while the reverse order can.
 
 A histogram fetch, a partner store and LINK_GO each complete within 10 ring clocks after
 their byte 3 is sampled at ``ring_in_data``, and STATUS.ACCESS_BUSY is 1 until then. The
@@ -377,11 +396,16 @@ the build is abandoned, HIST_READY clears, the curve is kept and STATUS.LINK_LAT
 set. One that comes during the rewrite lets it finish and sets STATUS.LINK_LATE too.
 
 The exchange takes ten ring frames per bin for the two mappers (two index writes, four
-reads and four partner writes), so 1,280 frames and at least 5,120 ring clocks (51.2 us,
-about 53,800 pixel clocks). The minimum vertical blanking in linked mode, counted from
+reads and four partner writes). Because a fetch completes only 10 ring clocks after its
+byte 3, the index writes, reads and partner writes of one bin cannot be packed closer
+than 44 ring clocks, so the 128 bins take at least 5,632 ring clocks. HIST_READY takes
+up to 16 more ring clocks to become visible, which makes 5,648 ring clocks (56.5 us,
+about 59,300 pixel clocks). The minimum vertical blanking in linked mode, counted from
 the last valid pixel, is therefore T - W + 300 clocks to HIST_READY, plus the host's
-exchange time, plus the 1,000-clock deadline. For W = 3,840 and T = 3,889 that is about
-55,200 pixel clocks (15 lines) with a host that keeps the ring busy.
+exchange time, plus the 1,000-clock deadline. For W = 3,840 and T = 3,889 and a ring of
+two mappers, that is about 61,000 pixel clocks (16 lines) with a host that keeps the
+ring busy. Other blocks in the ring add their forwarding delay to every read, so the
+minimum grows with them.
 
 Partner counts last one frame. A bin whose partner count the host does not write in a
 frame counts 0 for the partner, so a host that skips empty bins of the other mapper
@@ -413,14 +437,16 @@ to reload the configuration. A ``vi_sof`` sampled in the window, at edge k with 
 to 1,023 counted from that first edge, is ignored, and the whole frame that it starts is
 dropped with no output. The first ``vi_sof`` sampled at k = 1,024 or later is accepted.
 A ``vi_sof`` in the very first clock after the reset is thus handled as any other one in
-the window.
+the window. The reset returns the active set to the defaults and empties the pending
+copy.
 
 The reload re-sends the staging copy if a commit has been made since the last ring reset,
 and the defaults otherwise. It uses the configuration transfer, so COMMIT_PENDING is 1
 while it runs, for at most about 60 pixel clocks with the ring running, and a COMMIT in
-that time sets COMMIT_OVERRUN. The reload arrives within the window, and the first
-accepted frame uses it. Uncommitted shadow writes are never activated by a reload.
-Status transfers and histogram accesses resume only after the reload.
+that time sets COMMIT_OVERRUN. With the ring running, the reload arrives within the
+window, and the first accepted frame uses it. Uncommitted shadow writes are never
+activated by a reload. Status transfers and histogram accesses resume only after the
+reload.
 
 After a pixel reset the curve filter starts from the default curve, and the pixel domain's counters and flags (FRAME_COUNT,
 SCENE_CUTS, LAST_MEAN, LAST_MAX, SCENE_CUT, OWN_CUT, HIST_READY) read 0 from the next
@@ -462,6 +488,11 @@ the defaults. The reload asked for by the pixel side is served when the ring sid
 reset, with the defaults. The synchronizers of the crossings have no reset, so at
 power-up both resets must be asserted together for at least 4 ring clocks.
 
+A ring reset can outlast a pixel reset. The post-reset window still ends 1,024 clocks
+after the pixel reset, whether the reload has arrived or not, and frames accepted
+before the reload run on the defaults that the pixel reset loaded. The reload, when it
+arrives, is applied at the next accepted ``vi_sof``, like any other transfer.
+
 Where requests meet
 ===================
 
@@ -498,3 +529,24 @@ zone RAM                         zone update and the generator's      never meet
                                  test, phase 1 or phase 2             the build is abandoned, or in phase 2 the
                                                                       zone updates are lost
 ===============================  ===================================  ================================================
+
+Known limitations
+=================
+
+The histogram bins and the zone words carry the frame index modulo 256 as a tag, and a
+word whose tag differs from the current frame's counts as zero. The tag advances at
+every accepted ``vi_sof``, and phase 1 of every build rewrites all bins and the older
+half of the zone words with the current tag. If 256 or more accepted frames pass
+without a phase 1, the tag wraps, and a bin or zone word that has not been written for
+exactly a multiple of 256 frames counts as current. This happens in linked mode while
+the host has stopped the exchange, or when the vertical blanking stays short enough to
+abandon every build. The counts, zone sums and maxima are then wrong, and so are
+OWN_CUT, LAST_MEAN, LAST_MAX, the scene-cut decision and the first curve built after
+the pause. After a pause of 256 or more frames without a build, a host must have every
+word cleared before it relies on the statistics again, for example by a pixel reset,
+which clears every word.
+
+LAST_MEAN is wrong for a frame of more than 8,388,607 pixels, such as a half of an 8K60
+frame (16,588,800 pixels), because the pixel count that divides the sum of the zone
+sums has 23 bits and wraps. The mean then reads too high, or 4,095. The histogram, the
+curve and the scene-cut decision do not use this count.

@@ -6,9 +6,10 @@ The inverse tone mapper (ITM) turns standard-dynamic-range video into HDR. It ta
 10-bit BT.709 RGB pixel per clock at 1.05 GHz and returns one 12-bit PQ (SMPTE ST 2084)
 BT.2020 RGB pixel per clock, a little more than one line later. The SoC carries two of
 them, one per half of an 8K60 frame or one per 4K120 input, so each sees at most 3,840
-active pixels in a line period of 3,889 clocks. There is no backpressure. The block is
-hardened flat as the single level ``itm`` on the ASAP7 kit, restricted to the fab's
-yield-approved cell list, with seven SRAM macros and about 50,000 cell instances.
+active pixels in a line period of 3,889 clocks and at most 4,320 lines in a frame. There
+is no backpressure. The block is hardened flat as the single level ``itm`` on the ASAP7
+kit, restricted to the fab's yield-approved cell list, with seven SRAM macros and about
+50,000 cell instances.
 
 The gain that expands each pixel comes from a tone curve. The block builds that curve
 itself in every vertical blanking interval, from the luma histogram of the frame that just
@@ -61,12 +62,14 @@ Linear light uses block floating point per pixel. The three channels share a 6-b
 exponent E and each has an unsigned mantissa of ``LINEAR_BITS`` (L) bits. The value is
 m x 2^(16-L-E), in units where SDR reference white (code 1023) is 1.0, or 100 nits.
 Reference white, for example, is m = 2^(L-1) with E = 15. The linearizer gives exponents
-from 15 (white) to 40 (code 1), and the curve gain moves them down, but never below 4.
+from 15 (white) to 39 (code 1), and the curve gain moves them down, but never below 4.
 E = 63 with zero mantissas stands for black. The largest channel is normalized (its
 mantissa MSB is set) everywhere except after the color matrix, which can leave it one bit
 short, and the PQ encoder normalizes each channel on its own. ``LINEAR_BITS`` is the
-block's only sizing parameter, 16 as planned and legal from 14 to 18. Throughput is one
-pixel per clock at every legal value.
+block's only sizing parameter, legal from 14 to 18, and its default is 14. The first
+synthesis at 16 gave 62,247 cells and the synthesis at 14 gives 60,706, so 14 is the
+legal width nearest the planned 50,000. Throughput is one pixel per clock at every legal
+value.
 
 We chose block floating point because of the darkest codes. ΔE ITP (ITU-R BT.2124) is
 measured on PQ values, and PQ is very steep near black, so a small relative error there
@@ -286,8 +289,21 @@ for this frame and the last one, in the zone RAM, whose top address bit is the f
 parity. Each line is cut into runs at the zone borders, and every finished run is added
 to its zone word by one read-modify-write.
 
-Both RAMs tag their words with the frame index modulo 256. A word whose tag differs from
-the current frame's counts as zero, so neither RAM needs a clear at the start of a frame.
+Both RAMs tag their words with the frame index modulo 256, which advances at every
+accepted ``vi_sof``. A word whose tag differs from the current frame's counts as zero, so
+neither RAM needs a clear at the start of a frame. Phase 1 of the generator rewrites every
+bin and every word of the older zone half with the current tag. Without a phase 1 for 256
+frames the tag wraps, which the interface specification states as a known limitation.
+
+The counters are sized for the largest frame, a half of 8K60 with 3,840 x 4,320 =
+16,588,800 pixels. The own count of one bin fits its 24 bits (2^24 is 16,777,216), and
+in linked mode the sum of the own and the partner count fits 25 bits. Even a zone that
+collected the whole half at Y12 = 4,095 would sum to 67,931,136,000, below the 2^36
+(68,719,476,736) at which the zone sums and their total saturate. The pixel count of the
+frame, which divides that total into the mean, needs 24 bits as well, one more than the
+counter of the zone statistics has as built. No bench run covers a 4,320-line frame,
+since one would exceed the testbench's time limit, so these margins rest on the
+arithmetic alone.
 
 =====================  =====  =======  ==========================================
 word                   bits   field    content
@@ -371,9 +387,11 @@ In linked mode, the generator waits after the scene-cut test with HIST_READY set
 the scene-cut decision over the ring. The two mappers of an 8K frame therefore build the
 same curve and leave no seam at column 3,840. The build finishes about 730 clocks after
 LINK_GO, inside the 1,000 clocks that the interface specification asks for before the
-next ``vi_sof``. The exchange itself takes ten ring frames per bin for two mappers, about
-53,800 pixel clocks for 128 bins, so the minimum vertical blanking in linked mode is
-about 55,200 clocks at full width.
+next ``vi_sof``. The exchange itself takes at least 5,632 ring clocks for a ring of two
+mappers, so the minimum vertical blanking in linked mode is about 61,000 clocks (16
+lines) at full width. An 8K60 frame at T = 3,889 spans about 4,500 line periods
+(1.05 GHz / 60 / 3,889), which leaves about 180 lines of blanking after the 4,320
+active ones.
 
 Memories
 ========
@@ -712,11 +730,8 @@ Open at this stage
   the power figure calls for them, they will stand only at the roots of subtrees where
   one enable covers many registers (the word registers and the curve generator), behind
   a wrapper whose test enable is ``scan_en`` and whose enable includes the reset.
-* The first synthesis at ``LINEAR_BITS`` = 16 counted 62,247 cells, a quarter above the
-  planned 50,000. The default moves to 14, which meets the ΔE limits with almost the same
-  margin (see the table under numeric formats).
-* The cell area, and with it the outline, comes from the synthesis at the final
-  ``LINEAR_BITS``.
+* The cell area, and with it the outline, is to be taken from the synthesis at
+  ``LINEAR_BITS`` = 14.
 * The project's script for insertion delay, skew and port register spread is written
   with the clock tree stage, since it needs a clock tree to measure.
 * Insertion delay, skew, port register spread, SLVT share, power, IR drop and chain

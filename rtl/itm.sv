@@ -328,7 +328,7 @@ module itm
 
   // Statistics and curve generator
   logic [7:0]  frame_tag;
-  logic [22:0] frame_pixels;
+  logic [23:0] frame_pixels;
   logic        hist_select;
   logic        hist_read;
   logic [6:0]  hist_read_bin;

@@ -14,7 +14,7 @@ module itm_curve_generator
   input  logic        out_frame_done,
   input  logic        sof_seen,
   output logic [7:0]  frame_tag,
-  input  logic [22:0] frame_pixels,
+  input  logic [23:0] frame_pixels,
 
   // Linked mode
   input  logic        access_request,
@@ -272,10 +272,10 @@ module itm_curve_generator
   // Restoring divider, shared by the reciprocal and the frame mean
   logic        divide_busy;
   logic [5:0]  divide_count;
-  logic [22:0] divisor;
-  logic [22:0] remainder;
-  logic [23:0] partial;
-  logic [24:0] trial;
+  logic [23:0] divisor;
+  logic [23:0] remainder;
+  logic [24:0] partial;
+  logic [25:0] trial;
   logic        mean_pending;
   logic        mean_start;
   logic        reciprocal_start;
@@ -303,13 +303,13 @@ module itm_curve_generator
       divide_count <= 6'd0;
       divide_reciprocal <= reciprocal_start;
       quotient <= reciprocal_start ? RECIPROCAL_DIVIDEND : frame_sum;
-      divisor <= reciprocal_start ? {6'd0, total[31:15]} : frame_pixels;
-      remainder <= 23'd0;
+      divisor <= reciprocal_start ? {7'd0, total[31:15]} : frame_pixels;
+      remainder <= 24'd0;
     end
     else if (divide_busy) begin
       divide_count <= divide_count + 6'd1;
-      quotient <= {quotient[34:0], ~trial[24]};
-      remainder <= trial[24] ? partial[22:0] : trial[22:0];
+      quotient <= {quotient[34:0], ~trial[25]};
+      remainder <= trial[25] ? partial[23:0] : trial[23:0];
     end
   end
 

@@ -14,7 +14,7 @@ module itm_zone_stats (
   input  logic [11:0] zone_width,
   input  logic [11:0] zone_height,
   input  logic [7:0]  frame_tag,
-  output logic [22:0] frame_pixels,
+  output logic [23:0] frame_pixels,
 
   input  logic        port_select,
   input  logic        port_enable,
@@ -124,7 +124,7 @@ module itm_zone_stats (
   // Pixels of the frame
   always_ff @(posedge clk) begin
     if (luma_valid) begin
-      frame_pixels <= luma_sof ? 23'd1 : frame_pixels + 23'd1;
+      frame_pixels <= luma_sof ? 24'd1 : frame_pixels + 24'd1;
     end
   end
 

@@ -48,7 +48,7 @@ module stats_tb;
 
   // Connections
   logic [7:0]  frame_tag;
-  logic [22:0] frame_pixels;
+  logic [23:0] frame_pixels;
   logic [23:0] access_read_data;
   logic        access_done;
   logic        hist_select;
