@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Every run of the flow that reached a stage worth recording, newest last. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with the flow constraints, hold at the fast corner. Until
+a run reaches routing, slack rests on placement estimates and ideal clocks, and the
+SRAM timing on their typical-only views, so those figures are estimates.
+
+========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
+run                       commit    stage reached         WNS (ps)   TNS (ps)   hold (ps)  overflow  DRC    cell area um2  cells
+========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
+r01 synthesis, L = 16     abe2c6c   synthesis             n/a        n/a        n/a        n/a       n/a    7,776          62,247
+r02 placement, L = 16     0a4a5f6   global placement      -102.5     -276.4     -17.5      n/a       n/a    n/a            n/a
+r03 placement, L = 14     f7709e6   detailed placement    +42.8      0.0        -16.8      n/a       n/a    7,768          60,706
+r04 clock tree trial      b1bfafb   clock tree            -61,344    see text   +19.2      n/a       n/a    n/a            n/a
+========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
+
+The records of the runs that decided something:
+
+.. toctree::
+
+   r01_r03_size_and_placement
+   r04_clock_tree_trial
