@@ -35,7 +35,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -151,7 +151,28 @@ unit:
 	$(MAKE) -C tests/unit/stats
 	$(MAKE) -C tests/unit/ring test
 
+# Sign-off
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. Each step runs even when an earlier one fails, and the
+# target fails at the end if any did.
+SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check
+
+signoff: $(GDS) $(LIBS)
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run: $(GDS)
+	signoff run signoff/itm.toml -j 8
+
+audit-final: $(FINAL) $(LIBS)
+	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(BUILD_DIR)/6_final.v
+
 # Layout picture
 layout-image: $(PLACE)
 	DEF=$(BUILD_DIR)/3_place.def IMAGE=doc/placement.png klayout -zz -r flow/image.py
+RESET_X_NETLIST ?= $(BUILD_DIR)/6_final.v
 include tests/verify.mk
+include tests/scan.mk

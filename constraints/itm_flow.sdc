@@ -68,6 +68,9 @@ set_input_delay {*}$pixel -max 476 [get_ports scan_en]
 set_input_delay {*}$pixel -min 0 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks pix_clk]
 set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks pix_clk]
+# The ring chain's enable takes the same whole shift cycle, which overrides the
+# one-period bound between the clocks below for this port alone.
+set_max_delay 9524 -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Clock domain crossings
 # The configuration, status and access handshakes move held data beside a

@@ -52,17 +52,8 @@ EOF
 else
   # Kit cell models, renamed from the RVT originals to the threshold flavours the netlist uses
   [ -f "$netlist" ] || { echo "reset_x_check: no netlist $netlist" >&2; exit 1; }
-  kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"
-  cells="$out/cells"
-  mkdir -p "$cells"
-  sources=("$netlist")
-  for file in "$kit"/asap7sc7p5t_*.v "$kit"/empty.v; do
-    for flavour in L SL; do
-      target="$cells/$(basename "$file" .v)_$flavour.v"
-      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$target"
-      sources+=("$target")
-    done
-  done
+  scripts/cell_models.sh "$out/cells"
+  sources=("$netlist" "$out"/cells/*.v)
 fi
 
 # Build and run
