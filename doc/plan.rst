@@ -722,6 +722,13 @@ Each unit also has its own testbench against the model (``make -C tests/unit/<ar
 for the areas arith, spatial, stats and ring). The design review lists which test or run
 covers each known hazard.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 0f47125, the source of the first full run to GDS. From there
+on, an RTL change needs a reason from a report, a review finding or a failing test, and
+its commit message gives it.
+
 Open at this stage
 ==================
 
@@ -730,9 +737,10 @@ Open at this stage
   the power figure calls for them, they will stand only at the roots of subtrees where
   one enable covers many registers (the word registers and the curve generator), behind
   a wrapper whose test enable is ``scan_en`` and whose enable includes the reset.
-* The cell area, and with it the outline, is to be taken from the synthesis at
-  ``LINEAR_BITS`` = 14.
-* The project's script for insertion delay, skew and port register spread is written
-  with the clock tree stage, since it needs a clock tree to measure.
-* Insertion delay, skew, port register spread, SLVT share, power, IR drop and chain
-  lengths are to be measured by the routed runs.
+* The stock tree from the southwest corner misses the clock targets. On the first tree
+  (placement parasitics) the script ``scripts/clock_tree_check.py`` measured 424 ps of
+  insertion and 126 ps of skew at SS, against 350 and 80. The planned trunk on M7 to the
+  middle of the logic band is not built yet, and the SRAM clock pins hang on the nearest
+  leaf net of the register tree, which makes them the latest sinks.
+* Routed figures (setup, hold, power, IR drop, clock tree) are in the run records and the
+  sign-off pending list.

@@ -22,3 +22,4 @@ The records of the runs that decided something:
 
    r01_r03_size_and_placement
    r04_clock_tree_trial
+   r05_clock_tree_skew
