@@ -14,6 +14,8 @@ r01 synthesis, L = 16     abe2c6c   synthesis             n/a        n/a        
 r02 placement, L = 16     0a4a5f6   global placement      -102.5     -276.4     -17.5      n/a       n/a    n/a            n/a
 r03 placement, L = 14     f7709e6   detailed placement    +42.8      0.0        -16.8      n/a       n/a    7,768          60,706
 r04 clock tree trial      b1bfafb   clock tree            -61,344    see text   +19.2      n/a       n/a    n/a            n/a
+r05 first full pass       ca27848   global route          +10.9      0.0        +15.0      0         n/a    n/a            60,632
+r05 detailed route        ca27848   route, iteration 0    n/a        n/a        n/a        0         13,097 n/a            n/a
 ========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
 
 The records of the runs that decided something:
@@ -22,4 +24,5 @@ The records of the runs that decided something:
 
    r01_r03_size_and_placement
    r04_clock_tree_trial
+   r05_first_full_pass
    r05_clock_tree_skew

@@ -1,0 +1,43 @@
+=========================================
+r05: first full pass with scan and a tree
+=========================================
+
+The first run from synthesis through global routing with scan inserted and a clock tree,
+on the frozen RTL (0f47125) and the flow of commit ca27848. Figures at SS from the flow
+constraints, hold at FF; the synthesis count is sign-off's own (``--only size``).
+
+================================  ==============================================
+stage                             figures
+================================  ==============================================
+synthesis                         60,632 cells (sign-off size check: pass)
+placement with scan               8,880 scan flops in 17 chains, WNS +69.5 ps, TNS 0 (ideal clocks)
+clock tree                        416 + 23 clock buffers, 3,390 hold buffers
+global route                      overflow 0 on every layer, M2 at 27% use
+repair on global-route wires      WNS +10.9 ps, TNS 0, hold +15.0 ps, 1,664 more hold buffers
+detailed route, iteration 0       13,097 violations, 27 minutes on 8 threads, 23 GB
+================================  ==============================================
+
+From the global route::
+
+    M2              687787        182641           26.55%             0 /  0 /  0
+    M3              919842        196961           21.41%             0 /  0 /  0
+    worst slack max 10.9
+    worst slack min 15.0
+    tns max 0.0
+
+Setup and hold are met at global route with the propagated tree, so the design went to
+detailed routing. After the tree, repair stopped on 467 endpoints whose only fault was
+the flow constraints' bound on the scan enable into the ring chain (one pixel period,
+from the bound between the clocks). That bound is now a whole shift cycle for this port;
+the sign-off modes hold the enable constant, so they never saw these paths. The tree
+itself misses the clock targets, which r05's clock record traces.
+
+Hold repair took 5,054 buffers in all, most on the SRAM data inputs (the macros need
+50 ps of hold) and on chain hops. The layout picture of the placed block is in the
+README. The scan flush passed on this run's placed netlist: 17 chains of 525, 526 and
+467 flops.
+
+Detailed routing had not converged when this record was written: iteration 0 ended with
+13,097 violations and iteration 1 was running. No routed database, GDS or whole sign-off
+run exists from this run yet, so DRC, LVS, extracted timing, power and IR drop are not
+measured.
