@@ -10,29 +10,33 @@ the fab's yield-approved cell list, with seven SRAM macros and about 60,000 cell
 
 ![Placed block](doc/placement.png)
 
-The specification is `doc/plan.rst`, the ports, registers and protocols are in
-`doc/interface.rst`, and `doc/design_review.rst` holds the review findings with the test
-or run that covers each. Runs and their records are in `runs/`.
+The specification, the interface specification (ports, registers and protocols) and the
+review table, with the test or run that covers each finding, are in `doc/`. Runs and
+their records are in `runs/`. The RTL is frozen at commit 0f47125.
 
 ## Status
 
-The design is **not signed off**. Every miss stands in `signoff/pending` with its figure.
-The table gives the targets of the specification against the latest measured figure,
-with the run that made it.
+The design is **not signed off**. The first full pass (run r05) reached global routing
+with setup and hold met and no overflow; its detailed routing had not converged, so no
+GDS and no whole sign-off run exist yet, and DRC, LVS, extracted timing, power and IR
+drop are not measured. The clock tree misses its insertion and skew targets. Every
+measured miss stands in `signoff/pending` with its figure. The table gives the targets of
+the specification against the latest measured figure, with the run that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | bench `test=workload`, commit 0f47125 |
 | latency, input to output | at most 3,969 clocks | 3,942 | bench `test=workload`, commit 0f47125 |
 | ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14 |
-| cells, planned about 50,000 | ceiling 100,000 | 60,639 synthesized | flow synthesis, commit 0f47125 |
-| setup at SS, 0.952 ns | WNS at least 0 | +42.8 ps placed, ideal clocks (estimate) | r03 |
-| hold at FF | WNS at least 0 | to be measured after routing | |
-| insertion delay of `pix_clk` | at most 350 ps | to be measured | |
-| clock skew of `pix_clk` | at most 80 ps | to be measured | |
-| static IR drop | at most 3% per rail | to be measured | |
-| banned cells, SLVT share | 0, at most 28% | 0 and 0% on the placed netlist (r03) | `make audit` |
-| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | r03 |
+| cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized | sign-off size check, r05 |
+| setup at SS, 0.952 ns | WNS at least 0 | +10.9 ps on global-route wires (estimate) | r05 |
+| hold at FF | WNS at least 0 | +15.0 ps on global-route wires (estimate) | r05 |
+| insertion delay of `pix_clk` | at most 350 ps | 424 ps at SS, placement wires (miss) | `make clock-check` method, r05 |
+| clock skew of `pix_clk` | at most 80 ps | 126 ps at SS, placement wires (miss) | r05 |
+| static IR drop | at most 3% per rail | not measured (no routed run) | |
+| banned cells, SLVT share | 0, at most 28% | 0 and 0% on the placed netlist | `make audit`, r05 |
+| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
+| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the placed netlist, r05 |
 
 ## Building and testing
 
