@@ -25,6 +25,8 @@ puts "cts: [llength $macro_clock_pins] SRAM clock pins held apart"
 # Tree
 # Clock buffers are drive 4 and above. SLVT gives the shortest insertion
 # from the southwest corner, and its share counts against the SLVT limit.
+# The builder's dummy loads are INVx3 cells, below the clock cells' minimum
+# drive, so they are left out.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 repair_clock_inverters
 clock_tree_synthesis \
@@ -33,6 +35,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 \
+    -dont_use_dummy_load \
     -repair_clock_nets
 
 # SRAM clock pins onto the register tree

@@ -37,6 +37,23 @@ Hold repair took 5,054 buffers in all, most on the SRAM data inputs (the macros 
 README. The scan flush passed on this run's placed netlist: 17 chains of 525, 526 and
 467 flops.
 
+Sign-off's netlist checks ran on the globally routed database of this run (the same
+configuration with ``files.odb`` pointed at it, ``--only gatesim,equiv,rtl,structure,crossings``)::
+
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  crossings    8 of 8 items passed, 125 s
+    PASS  gatesim      16 of 16 items passed, 332 s
+    PASS  rtl          6 of 6 items passed, 441 s
+
+So the scan-inserted netlist equals the synthesized one and the RTL with ``scan_en`` at 0,
+every bench run passes on both netlists from random and all-ones starts, and the
+crossings have the listed structure. The cell audit of the same netlist found 6 banned
+cells: the clock tree builder's dummy loads are INVx3 inverters, below the clock cells'
+minimum drive of 4. The clock tree stage now leaves dummy loads out
+(``-dont_use_dummy_load``); the miss stands in the pending list until a run shows it gone.
+SLVT is 490 of 65,767 standard cells (0.7%), the clock buffers.
+
 Detailed routing had not converged when this record was written: iteration 0 ended with
 13,097 violations and iteration 1 was running. No routed database, GDS or whole sign-off
 run exists from this run yet, so DRC, LVS, extracted timing, power and IR drop are not
