@@ -1,7 +1,7 @@
 # Unit tests of the pixel arithmetic against the bit-exact model
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/arith
-LINEAR_BITS ?= 16
+LINEAR_BITS ?= 14
 UNITS := linearizer luma expansion color_matrix pq_encoder
 VERILATOR_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
 
