@@ -26,3 +26,4 @@ The records of the runs that decided something:
    r04_clock_tree_trial
    r05_first_full_pass
    r05_clock_tree_skew
+   m01_mutants
