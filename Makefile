@@ -8,7 +8,7 @@ export BUILD_DIR ?= build/itm
 export LIB_DIR ?= build/libs
 export DESIGN_JSON ?= design.json
 
-THREADS := 8
+THREADS := 12
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 LOGS := $(BUILD_DIR)/logs
 
@@ -19,6 +19,7 @@ FLOORPLAN := $(BUILD_DIR)/2_floorplan.odb
 PDN := $(BUILD_DIR)/2_pdn.odb
 PLACE := $(BUILD_DIR)/3_place.odb
 CTS := $(BUILD_DIR)/4_cts.odb
+GRT := $(BUILD_DIR)/5_1_grt.odb
 ROUTE := $(BUILD_DIR)/5_route.odb
 FINAL := $(BUILD_DIR)/6_final.odb
 GDS := $(BUILD_DIR)/6_final.gds
@@ -35,7 +36,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -81,10 +82,15 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/lib.tcl constraints/itm_flow.sdc $(PLA
 $(CTS): $(STAMPS)/cts
 	$(call openroad_stage,flow/cts.tcl,4_cts)
 
+grt: $(GRT)
+$(eval $(call stamp,grt,flow/route.tcl flow/lib.tcl constraints/itm_flow.sdc $(CTS)))
+$(GRT): $(STAMPS)/grt
+	$(call openroad_stage,flow/route.tcl,5_1_grt)
+
 route: $(ROUTE)
-$(eval $(call stamp,route,flow/route.tcl flow/lib.tcl constraints/itm_flow.sdc $(CTS)))
+$(eval $(call stamp,route,flow/route_detail.tcl flow/lib.tcl constraints/itm_flow.sdc $(GRT)))
 $(ROUTE): $(STAMPS)/route
-	$(call openroad_stage,flow/route.tcl,5_route)
+	$(call openroad_stage,flow/route_detail.tcl,5_route)
 
 final: $(FINAL)
 $(eval $(call stamp,final,flow/finish.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))

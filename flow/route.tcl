@@ -23,16 +23,3 @@ estimate_parasitics -global_routing
 global_connect
 stage_report 5_1_grt
 write_db $build/5_1_grt.odb
-
-# Detailed route
-detailed_route \
-    -output_drc $build/reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-
-# Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
-write_db $build/5_route.odb

@@ -54,7 +54,15 @@ minimum drive of 4. The clock tree stage now leaves dummy loads out
 (``-dont_use_dummy_load``); the miss stands in the pending list until a run shows it gone.
 SLVT is 490 of 65,767 standard cells (0.7%), the clock buffers.
 
-Detailed routing had not converged when this record was written: iteration 0 ended with
-13,097 violations and iteration 1 was running. No routed database, GDS or whole sign-off
-run exists from this run yet, so DRC, LVS, extracted timing, power and IR drop are not
-measured.
+Detailed routing converged: 13,097 violations after iteration 0, 3,290 in iteration 1,
+848 and then 0 in iteration 3, after about 75 minutes on 8 threads. The stage then
+stopped in fill, before writing its database::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+The filler list held LVT fillers only, and the SLVT clock buffers sit on their own
+implant. The routed result was lost with the stage, because the stage wrote its database
+only at the end. Routing is now two stages: global route with repair (``5_1_grt.odb``),
+and detailed route, which saves ``5_2_droute.odb`` before fill and uses LVT and SLVT
+fillers. The detailed route was started again from this run's ``5_1_grt.odb``.
