@@ -29,10 +29,26 @@ clusters of 16 within 30 um, levels held   417.8            140.8
 two taps (west and main), no balancing     440.2            239.3
 =========================================  ===============  ===========
 
+A third trial built the planned structure in the clock tree stage itself: the sinks
+within 70 um of the west core edge (2,044) and the rest (6,377) each on a chain of
+BUFx12f trunk buffers from the port towards the group's centre (two and four buffers),
+the builder below each tap, and BUFx4 delay buffers added in front of the west chain
+until the group means met. Straight after the build, on placement parasitics at SS::
+
+    cts: west 183.9 ps, main 300.9 ps after 0 delay buffers
+    cts: west 287.7 ps, main 297.6 ps after 4 delay buffers
+
+so the registers spanned 271 to 330 ps, which would meet both targets. After the rest of
+the stage (SRAM clock buffers, detailed placement, setup and hold repair) the same script
+measured 524 ps of insertion and 232 ps of skew at SS. The latest sinks are the luma line
+buffer's word registers in the channel at (82, 123) um, whose leaf buffer shows 205 ps
+of its own delay, so the leaf ended far from its registers or heavily loaded after
+legalization. That is the next thing to find before the trunk goes into the flow; the
+stage in the flow stays the stock builder until then.
+
 The two-tap trial left the west subtree with 4 buffer levels and the main one with 6,
 and its main tap hung on an unbuffered wire from the port, so it was unbalanced both
 ways. The fix that follows from the paths is the planned trunk: buffers placed by script
 along M7 from the port to the middle of the logic band, a separate short branch for the
 west group, and each subtree's latency matched to the others by its trunk delay before
-the builder works below the taps. It is not built yet, so the clock targets stay open
-in the sign-off pending list.
+the builder works below the taps. The clock targets stay open in the sign-off pending list.
