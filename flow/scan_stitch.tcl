@@ -70,6 +70,13 @@ foreach {clock count first} {pix_clk 16 0 ring_clk 1 16} {
     }
 }
 
+# Chain report for the shift simulation: index, clock, length, flops in order
+set report [open $build/reports/scan_chains.txt w]
+dict for {index members} $chains {
+    puts $report "$index [expr {$index < 16 ? "pix_clk" : "ring_clk"}] [llength $members]"
+}
+close $report
+
 # Stitching
 # Synthesis leaves each scan_out driven by a buffer from a tie cell. The
 # buffer stays as the port's driver and takes the chain's last flop instead.
