@@ -17,9 +17,10 @@ their records are in `runs/`. The RTL is frozen at commit 0f47125.
 ## Status
 
 The design is **not signed off**. The first full pass (run r05) reached global routing
-with setup and hold met and no overflow; its detailed routing had not converged, so no
-GDS and no whole sign-off run exist yet, and DRC, LVS, extracted timing, power and IR
-drop are not measured. The clock tree misses its insertion and skew targets. Every
+with setup and hold met and no overflow, and sign-off's gatesim, equiv, rtl, structure
+and crossings pass on that netlist. Its detailed route reached 0 violations but was lost
+when fill failed, so no GDS and no whole sign-off run exist yet, and DRC, LVS, extracted
+timing, power and IR drop are not measured. The clock tree misses its insertion and skew targets. Every
 measured miss stands in `signoff/pending` with its figure. The table gives the targets of
 the specification against the latest measured figure, with the run that made it.
 
@@ -34,7 +35,7 @@ the specification against the latest measured figure, with the run that made it.
 | insertion delay of `pix_clk` | at most 350 ps | 424 ps at SS, placement wires (miss) | `make clock-check` method, r05 |
 | clock skew of `pix_clk` | at most 80 ps | 126 ps at SS, placement wires (miss) | r05 |
 | static IR drop | at most 3% per rail | not measured (no routed run) | |
-| banned cells, SLVT share | 0, at most 28% | 0 and 0% on the placed netlist | `make audit`, r05 |
+| banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT after global route (miss) | `scripts/cell_audit.py`, r05 |
 | outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
 | scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the placed netlist, r05 |
 
