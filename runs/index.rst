@@ -16,6 +16,7 @@ r03 placement, L = 14     f7709e6   detailed placement    +42.8      0.0        
 r04 clock tree trial      b1bfafb   clock tree            -61,344    see text   +19.2      n/a       n/a    n/a            n/a
 r05 first full pass       ca27848   global route          +10.9      0.0        +15.0      0         n/a    n/a            60,632
 r05 detailed route        ca27848   route, iteration 0    n/a        n/a        n/a        0         13,097 n/a            n/a
+r06 routed                37fcc31   GDS, sign-off run     see r06    see r06    see r06    0         0      n/a            65,767
 ========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
 
 The records of the runs that decided something:
@@ -26,4 +27,5 @@ The records of the runs that decided something:
    r04_clock_tree_trial
    r05_first_full_pass
    r05_clock_tree_skew
+   r06_routed
    m01_mutants

@@ -32,10 +32,10 @@ the specification against the latest measured figure, with the run that made it.
 | cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized | sign-off size check, r05 |
 | setup at SS, 0.952 ns | WNS at least 0 | +10.9 ps on global-route wires (estimate) | r05 |
 | hold at FF | WNS at least 0 | +15.0 ps on global-route wires (estimate) | r05 |
-| insertion delay of `pix_clk` | at most 350 ps | 424 ps at SS, placement wires (miss) | `make clock-check` method, r05 |
-| clock skew of `pix_clk` | at most 80 ps | 126 ps at SS, placement wires (miss) | r05 |
+| insertion delay of `pix_clk` | at most 350 ps | 166.5 ps at SS, extracted | `make clock-check`, r06 |
+| clock skew of `pix_clk` | at most 80 ps | 33.4 ps at SS, extracted | `make clock-check`, r06 |
 | static IR drop | at most 3% per rail | not measured (no routed run) | |
-| banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT after global route (miss) | `scripts/cell_audit.py`, r05 |
+| banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT in the routed netlist (miss) | `make audit-final`, r06 |
 | outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
 | scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the placed netlist, r05 |
 
