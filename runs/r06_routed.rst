@@ -34,6 +34,8 @@ skew at SS (ps)            125.9                   33.4
 router violations          n/a                     0
 floorplan check            pass                    pass
 cell audit                 6 banned (dummy loads)  6 banned (dummy loads)
+scan flush                 pass (placed netlist)   pass, 17 chains, 122 s
+four-state reset check     pass (synthesis)        pass on the routed netlist
 =========================  ======================  ======================
 
 The cell audit still finds the six INVx3 dummy loads of the tree, which this database

@@ -37,7 +37,8 @@ the specification against the latest measured figure, with the run that made it.
 | static IR drop | at most 3% per rail | not measured (no routed run) | |
 | banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT in the routed netlist (miss) | `make audit-final`, r06 |
 | outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
-| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the placed netlist, r05 |
+| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r06 |
+| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates`, r06 |
 
 ## Building and testing
 
