@@ -737,10 +737,10 @@ Open at this stage
   the power figure calls for them, they will stand only at the roots of subtrees where
   one enable covers many registers (the word registers and the curve generator), behind
   a wrapper whose test enable is ``scan_en`` and whose enable includes the reset.
-* The stock tree from the southwest corner misses the clock targets. On the first tree
-  (placement parasitics) the script ``scripts/clock_tree_check.py`` measured 424 ps of
-  insertion and 126 ps of skew at SS, against 350 and 80. The planned trunk on M7 to the
-  middle of the logic band is not built yet, and the SRAM clock pins hang on the nearest
-  leaf net of the register tree, which makes them the latest sinks.
+* The stock tree from the southwest corner meets the clock targets on the routed,
+  extracted design: ``scripts/clock_tree_check.py`` measured 166.5 ps of insertion and
+  33.4 ps of skew at SS (run r06), against 350 and 80. On placement parasitics the same
+  tree read 424 ps and 126 ps, so placement-stage clock figures are not used to judge
+  the tree. The planned trunk on M7 is therefore not built.
 * Routed figures (setup, hold, power, IR drop, clock tree) are in the run records and the
   sign-off pending list.
