@@ -39,5 +39,32 @@ four-state reset check     pass (synthesis)        pass on the routed netlist
 =========================  ======================  ======================
 
 The cell audit still finds the six INVx3 dummy loads of the tree, which this database
-was built with; the tree stage now leaves them out. The sign-off run's verdicts are in
-the next section as far as they had finished when this record was written.
+was built with; the tree stage now leaves them out. 
+Sign-off
+========
+
+The whole ``signoff run signoff/itm.toml -j 9`` on r06 took 23 minutes::
+
+    FAIL  clocks       14 of 16 items passed, 600 s
+            fail slew/func/TT: 80.84 ps (at most 60), u_curve_generator.access_word[62]$_DFF_P_/CLK; 28 of 8892 pins over
+            fail slew/shift/TT: 80.84 ps (at most 60), u_curve_generator.access_word[62]$_DFF_P_/CLK; 28 of 8892 pins over
+    PASS  slack        36 of 36 items passed, 293 s
+    PASS  drc          3 of 3 items passed, 1370 s
+    PASS  lvs          7 of 7 items passed, 371 s
+    PASS  ir           2 of 2 items passed, 1222 s
+    ERROR record       0 of 1 items passed, 0 s
+    figures: ... power_mw=73.258 period_ns=0.952 setup_slack_ns=0.033005 hold_slack_ns=0.001089 ...
+    SIGNOFF FAIL itm (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, electrical, sdc, constrained, exceptions and goals. Setup
+slack is +33.0 ps and hold slack +1.1 ps over both modes and every corner, with
+extracted parasitics and 5% derates; SRAM paths rest on their typical-only views and
+are estimates, as are power (73.3 mW on the workload) and IR drop, which take the
+macros' power from their budgets. DRC ran on 84 of the die's 420 windows.
+
+The clock slew miss is one leaf: 28 clock pins of the curve generator's access word
+register see 80.8 ps at TT against 60. The fix is an ECO on this routed database that
+upsizes or splits that leaf buffer. ``record`` failed because ``runs/signoff.csv`` did not
+exist yet; a second run with ``--record`` writes it.

@@ -30,11 +30,14 @@ the specification against the latest measured figure, with the run that made it.
 | latency, input to output | at most 3,969 clocks | 3,942 | bench `test=workload`, commit 0f47125 |
 | ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14 |
 | cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized | sign-off size check, r05 |
-| setup at SS, 0.952 ns | WNS at least 0 | +10.9 ps on global-route wires (estimate) | r05 |
-| hold at FF | WNS at least 0 | +15.0 ps on global-route wires (estimate) | r05 |
+| setup, every mode and corner, 0.952 ns | slack at least 0 | +33.0 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r06 |
+| hold, every mode and corner | slack at least 0 | +1.1 ps, extracted | sign-off `slack`, r06 |
+| clock-pin slew at TT | at most 60 ps | 80.8 ps on 28 of 8,892 pins (miss) | sign-off `clocks`, r06 |
+| DRC, LVS | clean | pass (DRC on 84 of 420 windows) | sign-off `drc`, `lvs`, r06 |
+| power on the workload | budget | 73.3 mW (estimate, macros at their budgets) | sign-off `power`, r06 |
 | insertion delay of `pix_clk` | at most 350 ps | 166.5 ps at SS, extracted | `make clock-check`, r06 |
 | clock skew of `pix_clk` | at most 80 ps | 33.4 ps at SS, extracted | `make clock-check`, r06 |
-| static IR drop | at most 3% per rail | not measured (no routed run) | |
+| static IR drop | at most 3% per rail | pass (estimate, macros at their budgets) | sign-off `ir`, r06 |
 | banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT in the routed netlist (miss) | `make audit-final`, r06 |
 | outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
 | scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r06 |
