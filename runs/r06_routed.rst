@@ -65,6 +65,9 @@ are estimates, as are power (73.3 mW on the workload) and IR drop, which take th
 macros' power from their budgets. DRC ran on 84 of the die's 420 windows.
 
 The clock slew miss is one leaf: 28 clock pins of the curve generator's access word
-register see 80.8 ps at TT against 60. The fix is an ECO on this routed database that
-upsizes or splits that leaf buffer. ``record`` failed because ``runs/signoff.csv`` did not
+register see 80.8 ps at TT against 60. The leaf is ``clknet_leaf_128_pix_clk``, a
+BUFx8 (SLVT) at (18.0, 123.7) um driving 26 sinks spread over 24 by 24 um in the
+north-west corner beside the histogram macro. The fix is an ECO on this routed database
+that upsizes that leaf buffer to BUFx12f or splits its sinks over two leaves, followed
+by an incremental reroute of its nets. ``record`` failed because ``runs/signoff.csv`` did not
 exist yet; a second run with ``--record`` writes it.
