@@ -70,4 +70,14 @@ BUFx8 (SLVT) at (18.0, 123.7) um driving 26 sinks spread over 24 by 24 um in the
 north-west corner beside the histogram macro. The fix is an ECO on this routed database
 that upsizes that leaf buffer to BUFx12f or splits its sinks over two leaves, followed
 by an incremental reroute of its nets. ``record`` failed because ``runs/signoff.csv`` did not
-exist yet; a second run with ``--record`` writes it.
+exist yet. A second whole run with ``--record`` gave the same verdicts on every other
+check and wrote ``runs/signoff.csv``::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL itm (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its report: static IR drop 1.67% (11.7 mV, limit 3%), power 73.3 mW of which
+44.1 mW are the macros' budgets, mean clock arrival 218 ps at SS and clock skew 45 ps by
+sign-off's own measure. The pending rows do not turn ``clocks`` into an open item,
+because the locked sign-off folder has no pending list, so the project's list may only
+add rows that start with 'tool:'; the misses stay listed there all the same.

@@ -37,7 +37,7 @@ the specification against the latest measured figure, with the run that made it.
 | power on the workload | budget | 73.3 mW (estimate, macros at their budgets) | sign-off `power`, r06 |
 | insertion delay of `pix_clk` | at most 350 ps | 166.5 ps at SS, extracted | `make clock-check`, r06 |
 | clock skew of `pix_clk` | at most 80 ps | 33.4 ps at SS, extracted | `make clock-check`, r06 |
-| static IR drop | at most 3% per rail | pass (estimate, macros at their budgets) | sign-off `ir`, r06 |
+| static IR drop | at most 3% per rail | 1.67% (estimate, macros at their budgets) | sign-off `ir`, r06 |
 | banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT in the routed netlist (miss) | `make audit-final`, r06 |
 | outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
 | scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r06 |
