@@ -12,6 +12,7 @@ MODELS := $(addprefix $(ROOT)/tb/models/, fakeregfile_128x64.v fakeram_256x64.v 
 all: $(addprefix $(BUILD)/pass/, $(TESTS))
 
 $(BUILD)/obj/Vstats_tb: $(RTL) $(MODELS) stats_tb.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
 	  --top-module stats_tb -Mdir $(BUILD)/obj $(RTL) $(MODELS) stats_tb.sv
 
