@@ -171,7 +171,7 @@ signoff: $(GDS) $(LIBS)
 	echo "make signoff: every step passed"
 
 signoff-run: $(GDS)
-	signoff run signoff/itm.toml -j 8
+	signoff run signoff/itm.toml -j 8 --record
 
 audit-final: $(FINAL) $(LIBS)
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(BUILD_DIR)/6_final.v

@@ -39,43 +39,74 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # SRAM clock pins onto the register tree
+# Each macro gets a leaf buffer of its own, placed at its clock pins and fed
+# from the net that feeds the nearest register leaf, so that its clock pins
+# sit at the registers' depth. Hung straight on a register leaf, the two
+# clock pins of the histogram register file and their wire took that leaf's
+# slew to 80.8 ps at TT (run r06), over the 60 ps limit.
+set macro_buffer BUFx8_ASAP7_75t_SL
+set macro_buffer_master [[ord::get_db] findMaster $macro_buffer]
+set macro_pins_by_inst [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_net
-    set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+set register_leaves {}
+foreach candidate [$block getInsts] {
+    if {[[$candidate getMaster] getName] ni $clock_buffers} {
+        continue
+    }
+    set net [[$candidate findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach load [$net getITerms] {
+        set load_master [[[$load getInst] getMaster] getName]
+        if {[string match SDFH* $load_master] || [string match DFF* $load_master]} {
+            lappend register_leaves $candidate
+            break
+        }
+    }
+}
+set macro_index 0
+dict for {inst_name iterms} $macro_pins_by_inst {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
     set best ""
     set best_distance 1e30
-    foreach candidate [$block getInsts] {
-        if {[[$candidate getMaster] getName] ni $clock_buffers} {
-            continue
-        }
-        set output [$candidate findITerm Y]
-        set net [$output getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set leaf 0
-        foreach load [$net getITerms] {
-            if {[string match SDFH* [[[$load getInst] getMaster] getName]] || [string match DFF* [[[$load getInst] getMaster] getName]]} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf} {
-            continue
-        }
+    foreach candidate $register_leaves {
         lassign [$candidate getLocation] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $net
+            set best $candidate
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf net for [$inst getName]/[[$iterm getMTerm] getName]"
+        error "cts: no register leaf for $inst_name"
     }
-    $iterm connect $best
-    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    set parent_net [[$best findITerm A] getNet]
+    set buffer_name "clkbuf_macro_${macro_index}_pix_clk"
+    set net_name "clknet_macro_${macro_index}_pix_clk"
+    incr macro_index
+    set buffer [odb::dbInst_create $block $macro_buffer_master $buffer_name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $inst_name on $buffer_name, fed from [$parent_net getName] beside [$best getName]"
 }
 
 # Constraints against the built tree
