@@ -12,9 +12,11 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
+# Hold is repaired with a margin of 25 ps: with 15, the extracted hold slack
+# of run r06 came to +1.1 ps at FF on a scan path into a shift input.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
