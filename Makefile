@@ -36,7 +36,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -142,7 +142,7 @@ early: $(PLACE)
 # Continuous integration
 # Model and table checks, unit benches, the sign-off function groups, and the
 # flow through placement with its early sign-off and floorplan checks.
-ci: model-check unit audit-fails check-floorplan-fails clock-check-fails reset-x reset-x-fails
+ci: model-check unit audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) check-floorplan audit early
@@ -175,6 +175,25 @@ signoff-run: $(GDS)
 
 audit-final: $(FINAL) $(LIBS)
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(BUILD_DIR)/6_final.v
+
+# Records of a routed run: the layout picture, the global-route congestion
+# map and the worst paths of the last whole sign-off run, for runs/ and doc/
+RUN ?= latest
+records: $(GDS) $(GRT) $(LIBS)
+	GDS=$(GDS) IMAGE=doc/layout.png klayout -zz -r flow/image_routed.py
+	$(OPENROAD) flow/congestion_map.tcl 2>&1 | tail -n 1
+	python3 scripts/congestion_map.py $(BUILD_DIR)/reports/congestion.csv --image doc/congestion.png
+	python3 scripts/worst_paths.py build/signoff/itm/timing --run $(RUN) --output runs/$(RUN)_paths.txt
+
+# The record scripts must stop on a grid with a hole and on a path without
+# its slack line.
+records-fails:
+	@if python3 scripts/congestion_map.py tests/cases/congestion_bad.csv --image /dev/null; then \
+		echo "congestion_map passed a grid with a hole"; exit 1; \
+	else echo "congestion_map failed on tests/cases/congestion_bad.csv, as it must"; fi
+	@if python3 scripts/worst_paths.py tests/cases/worst_paths_bad --run bad --output /dev/null; then \
+		echo "worst_paths passed a path without its slack"; exit 1; \
+	else echo "worst_paths failed on tests/cases/worst_paths_bad, as it must"; fi
 
 # Layout picture
 layout-image: $(PLACE)
