@@ -118,9 +118,11 @@ estimate_parasitics -placement
 
 # Timing repair
 # Hold is repaired at the fast corner with a margin for the difference
-# between placement estimates and extracted wires.
+# between placement estimates and extracted wires. With 10 ps here and 15 ps
+# at global route, run r06 read +1.1 ps of hold at FF in sign-off (luma line
+# buffer read data into a scan input), so this stage takes 25 ps.
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

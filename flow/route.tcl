@@ -12,11 +12,13 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
-# Hold is repaired with a margin of 25 ps: with 15, the extracted hold slack
-# of run r06 came to +1.1 ps at FF on a scan path into a shift input.
+# Hold keeps the 15 ps margin here. Each hold buffer on global-route
+# parasitics reroutes its nets, so the 10,073 endpoints under a 25 ps margin
+# ran for over 30 minutes without ending; the wider margin is taken in the
+# tree stage instead, on placement parasitics.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
