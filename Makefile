@@ -21,6 +21,7 @@ PLACE := $(BUILD_DIR)/3_place.odb
 CTS := $(BUILD_DIR)/4_cts.odb
 GRT := $(BUILD_DIR)/5_1_grt.odb
 ROUTE := $(BUILD_DIR)/5_route.odb
+ECO := $(BUILD_DIR)/5_3_eco.odb
 FINAL := $(BUILD_DIR)/6_final.odb
 GDS := $(BUILD_DIR)/6_final.gds
 
@@ -36,7 +37,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -92,8 +93,16 @@ $(eval $(call stamp,route,flow/route_detail.tcl flow/lib.tcl constraints/itm_flo
 $(ROUTE): $(STAMPS)/route
 	$(call openroad_stage,flow/route_detail.tcl,5_route)
 
+# ECO on the routed database: the last hold and clock-slew misses on
+# extracted wires, with an incremental reroute; nothing changes when nothing
+# misses.
+eco: $(ECO)
+$(eval $(call stamp,eco,flow/eco.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
+$(ECO): $(STAMPS)/eco
+	$(call openroad_stage,flow/eco.tcl,5_3_eco)
+
 final: $(FINAL)
-$(eval $(call stamp,final,flow/finish.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
+$(eval $(call stamp,final,flow/finish.tcl flow/lib.tcl constraints/itm_flow.sdc $(ECO)))
 $(FINAL): $(STAMPS)/final
 	$(call openroad_stage,flow/finish.tcl,6_final)
 $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.def: $(FINAL)

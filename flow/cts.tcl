@@ -118,11 +118,12 @@ estimate_parasitics -placement
 
 # Timing repair
 # Hold is repaired at the fast corner with a margin for the difference
-# between placement estimates and extracted wires. With 10 ps here and 15 ps
-# at global route, run r06 read +1.1 ps of hold at FF in sign-off (luma line
-# buffer read data into a scan input), so this stage takes 25 ps.
+# between placement estimates and extracted wires. A 25 ps margin here put
+# 10,348 endpoints under repair, nearly every scan input, and stopped at
+# 11,002 buffers with -47.6 ps left (RSZ-0064), so the margin stays at 10 ps
+# and the last hold misses on extracted wires are mended by the ECO stage.
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # ITM final database, netlist, DEF and constraints
 
 source flow/lib.tcl
-load_design $build/5_route.odb
+load_design $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/itm_flow.sdc
 

@@ -12,10 +12,10 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
-# Hold keeps the 15 ps margin here. Each hold buffer on global-route
+# Hold keeps a 15 ps margin here. Each hold buffer on global-route
 # parasitics reroutes its nets, so the 10,073 endpoints under a 25 ps margin
-# ran for over 30 minutes without ending; the wider margin is taken in the
-# tree stage instead, on placement parasitics.
+# ran for over 30 minutes without ending. The last hold misses on extracted
+# wires are mended by the ECO stage.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
