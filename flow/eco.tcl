@@ -1,7 +1,7 @@
 # ITM ECO on the routed database
 #
 # Times the routed block on its extracted wires and mends the last hold misses
-# and clock-pin slew misses there, with an incremental reroute of the nets
+# and clock-pin slew misses (at TT) there, with an incremental reroute of the nets
 # that changed. When nothing misses, the routed database passes through
 # unchanged. Margins are in ps and may be set from the environment.
 
@@ -12,6 +12,7 @@ read_sdc constraints/itm_flow.sdc
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55}]
+# The clock slew limit is the TT corner's; 55 ps leaves 5 ps to sign-off's 60.
 
 # Extraction
 # The cut resistances are the platform's, read from its RC script.
@@ -36,33 +37,34 @@ extract_routed
 # Misses
 set worst_hold [sta::worst_slack -min]
 puts [format "eco: worst hold %.1f ps on extracted wires (margin %.1f)" $worst_hold $hold_margin]
+# Clock-pin slews at TT, measured in a session of their own with the
+# typical corner alone; returns {net driver master slew pin} for each clock
+# buffer that drives a pin over the limit.
+proc clock_slew_misses {database} {
+    global build clock_slew_limit
+    set lines [exec env ECO_DATABASE=$database ECO_SPEF=$build/5_3_eco.spef \
+        ECO_CLOCK_SLEW=$clock_slew_limit openroad -no_splash -no_init -exit flow/eco_clock_slew.tcl 2>@1]
+    if {![regexp {ECO_SLEW_DONE (\d+)} $lines -> pins] || $pins == 0} {
+        error "eco: the clock slew measure did not finish:\n$lines"
+    }
+    puts "eco: $pins clock loads measured at TT"
+    set misses {}
+    foreach line [split $lines "\n"] {
+        if {[string match "ECO_SLEW *" $line]} {
+            lappend misses [lrange [split [string trim $line] " "] 1 5]
+        }
+    }
+    return $misses
+}
 set slew_nets {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match BUFx* $master] || ![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set worst_slew 0.0
-    foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-            continue
-        }
-        set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        set slew [expr {[get_property [get_pins $pin_name] slew_max] * 1.0}]
-        set worst_slew [expr {max($worst_slew, $slew)}]
-    }
-    if {$worst_slew > $clock_slew_limit} {
-        puts [format "eco: %s (%s) drives a clock pin at %.1f ps" [$inst getName] $master $worst_slew]
-        if {$master ne "BUFx12f_ASAP7_75t_SL"} {
-            lappend slew_nets $net
-        }
+foreach miss [clock_slew_misses $build/5_route.odb] {
+    lassign $miss net_name driver_name master slew pin
+    puts "eco: $driver_name ($master) drives $pin at $slew ps at TT"
+    if {$master ne "BUFx12f_ASAP7_75t_SL"} {
+        lappend slew_nets [$block findNet $net_name]
     }
 }
-puts "eco: [llength $slew_nets] clock nets with a pin over $clock_slew_limit ps and a driver that can grow"
+puts "eco: [llength $slew_nets] clock nets with a pin over $clock_slew_limit ps at TT and a driver that can grow"
 
 if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0} {
     puts "eco: nothing to mend, the routed database passes through"
@@ -131,3 +133,7 @@ check_placement -verbose
 extract_routed
 puts [format "eco: worst hold %.1f ps after the ECO" [sta::worst_slack -min]]
 write_db $build/5_3_eco.odb
+foreach miss [clock_slew_misses $build/5_3_eco.odb] {
+    lassign $miss net_name driver_name master slew pin
+    puts "eco: after the ECO, $driver_name ($master) drives $pin at $slew ps at TT"
+}
