@@ -559,7 +559,8 @@ takes about 310 ps. So we use every lever that the approved list leaves us:
 * clock buffers and inverters of drive 4 or more only, SLVT allowed (only SLVT
   sequential cells are banned) and counted in the 28% share,
 * clock tree synthesis below the tap point only,
-* the SRAM clock pins hang on the register tree, not on a tree of their own,
+* the SRAM clock pins hang on the register tree, not on a tree of their own, each SRAM
+  behind a leaf buffer of its own at the registers' depth,
 * no clock gates in the first pass.
 
 The budget below is at the slow corner (SS, 0.63 V, 100 C) with maximum RC, before the
@@ -683,6 +684,35 @@ flow's own constraints leave it free, so that the shift paths get hold repair. S
 timed at the slow corner and hold also at the fast corner (FF), with 5% OCV, 30 ps
 setup and 8 ps hold uncertainty on ``pix_clk`` and 300 ps and 8 ps on ``ring_clk``. The
 port budgets of both modes, the scan ports included, are in the interface specification.
+
+Physical flow
+=============
+
+The flow is one OpenROAD script a stage, each saving a database, driven by make:
+
+=============  ==================================================================================
+stage          content
+=============  ==================================================================================
+libs           restricted Liberty files, derived from the kit by removing cells
+synth          Yosys on the restricted libraries, flat
+floorplan      outline, macros, taps, pins; power grid in a stage of its own (pdn)
+place          scan replacement, global placement, scan stitching by location, repair, legalizing
+cts            clock tree of drive-4 and larger SLVT buffers; each SRAM gets a leaf buffer of its
+               own at its clock pins, fed from the net above the nearest register leaf; then the
+               constraints again with the tree built, setup repair and hold repair (10 ps margin)
+grt            global route without overflow, repair on its parasitics (hold margin 15 ps)
+route          detailed route, then LVT and SLVT fillers and decaps
+eco            extraction of the routed wires; clock-pin slew at TT and hold at every corner;
+               where a clock pin is over 55 ps or hold under 5 ps, leaf upsizing, hold repair and
+               an incremental reroute of the nets that changed; otherwise nothing changes
+final, gds     final database, netlist, DEF and constraints; GDS with the platform's layer map
+=============  ==================================================================================
+
+A wider hold margin in the early stages did not pay. At 25 ps in the tree stage, nearly
+every scan input (10,348 endpoints) came under repair, which stopped at 11,002 buffers
+with -47.6 ps left; at 25 ps in global route, each buffer rerouted its nets and the
+repair had not ended after 30 minutes. The kit's technology LEF has no antenna rules, so
+the flow has no antenna repair and sign-off's antenna check has nothing to judge.
 
 Verification
 ============
