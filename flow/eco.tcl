@@ -1,16 +1,19 @@
 # ITM ECO on the routed database
 #
 # Times the routed block on its extracted wires and mends the last hold misses
-# and clock-pin slew misses (at TT) there, with an incremental reroute of the nets
-# that changed. When nothing misses, the routed database passes through
-# unchanged. Margins are in ps and may be set from the environment.
+# and clock-pin slew misses (at TT) there, then routes the signal nets again
+# from incremental global-route guides. When nothing misses, the routed
+# database passes through unchanged. Margins are in ps and may be set from the environment.
 
 source flow/lib.tcl
 load_design $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/itm_flow.sdc
 set block [ord::get_db_block]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# Any edit costs a whole detailed route (below), so the ECO acts on misses
+# only: hold under 0 ps on its own extraction, which read the same worst hold
+# as sign-off on run r06 (+1.1 ps).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55}]
 # The clock slew limit is the TT corner's; 55 ps leaves 5 ps to sign-off's 60.
 
@@ -73,8 +76,8 @@ if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0} {
 }
 
 # Edits
-# Cells are recorded before the edits, so that every net whose pins were
-# added, moved or resized can be found and rerouted.
+# Cells are recorded before the edits, so that the cells added, moved or
+# resized can be counted.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -92,22 +95,22 @@ if {$worst_hold < $hold_margin} {
 }
 detailed_placement
 check_placement -verbose
-set touched {}
+# Every signal net is routed again from the new guides. With the wires of
+# the changed nets alone destroyed, the router reported 1,377,189 violations
+# after its first iteration on the r07 database (2 nets changed), and the run
+# was stopped; the cause was not found.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
+puts "eco: $changed cells added, moved or resized"
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
