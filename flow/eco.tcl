@@ -1,9 +1,10 @@
 # ITM ECO on the routed database
 #
-# Times the routed block on its extracted wires and mends the last hold misses
-# and clock-pin slew misses (at TT) there, then routes the signal nets again
-# from incremental global-route guides. When nothing misses, the routed
-# database passes through unchanged. Margins are in ps and may be set from the environment.
+# Times the routed block on its extracted wires and mends the last hold
+# misses, slew and capacitance misses and clock-pin slew misses (at TT)
+# there, then routes the signal nets again from incremental global-route
+# guides. When nothing misses, the routed database passes through unchanged.
+# Margins are in ps and may be set from the environment.
 
 source flow/lib.tcl
 load_design $build/5_route.odb
@@ -69,9 +70,17 @@ foreach miss [clock_slew_misses $build/5_route.odb] {
 }
 puts "eco: [llength $slew_nets] clock nets with a pin over $clock_slew_limit ps at TT and a driver that can grow"
 
-if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0} {
+# Slew and capacitance against the Liberty limits, at every corner
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical_misses slew or capacitance misses on extracted wires"
+
+# Extraction rewrites the wires' encoding, and the GDS reader then dropped 13
+# short M2 pieces of the rewritten wires (run r07, sign-off's LVS item
+# gds/wires). The routed database is therefore copied unchanged, and after
+# an edit it is written before the last extraction.
+if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0 && $electrical_misses == 0} {
     puts "eco: nothing to mend, the routed database passes through"
-    write_db $build/5_3_eco.odb
+    file copy -force $build/5_route.odb $build/5_3_eco.odb
     exit
 }
 
@@ -89,6 +98,9 @@ foreach net $slew_nets {
     set driver [[$net getFirstOutput] getInst]
     puts "eco: [$driver getName] ([[$driver getMaster] getName]) to BUFx12f_ASAP7_75t_SL for [$net getName]"
     $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+}
+if {$electrical_misses > 0} {
+    repair_design
 }
 if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
@@ -133,9 +145,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+write_db $build/5_3_eco.odb
 extract_routed
 puts [format "eco: worst hold %.1f ps after the ECO" [sta::worst_slack -min]]
-write_db $build/5_3_eco.odb
 foreach miss [clock_slew_misses $build/5_3_eco.odb] {
     lassign $miss net_name driver_name master slew pin
     puts "eco: after the ECO, $driver_name ($master) drives $pin at $slew ps at TT"

@@ -12,11 +12,14 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics
+# Slew and capacitance are repaired with a 20% margin: with none, two pins
+# of run r07 reached 377.7 and 361.5 ps at SS on extracted wires, over the
+# 320 ps limit of the Liberty files.
 # Hold keeps a 15 ps margin here. Each hold buffer on global-route
 # parasitics reroutes its nets, so the 10,073 endpoints under a 25 ps margin
 # ran for over 30 minutes without ending. The last hold misses on extracted
 # wires are mended by the ECO stage.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
