@@ -17,6 +17,7 @@ r04 clock tree trial      b1bfafb   clock tree            -61,344    see text   
 r05 first full pass       ca27848   global route          +10.9      0.0        +15.0      0         n/a    n/a            60,632
 r05 detailed route        ca27848   route, iteration 0    n/a        n/a        n/a        0         13,097 n/a            n/a
 r06 routed                37fcc31   GDS, sign-off run     see r06    see r06    see r06    0         0      n/a            65,767
+r07 clean checkout        403ca8a   GDS, sign-off run     +40.1      0.0        +0.4       0         29,848 8,750          64,450
 ========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
 
 The records of the runs that decided something:
@@ -28,4 +29,5 @@ The records of the runs that decided something:
    r05_first_full_pass
    r05_clock_tree_skew
    r06_routed
+   r07_clean_checkout
    m01_mutants
