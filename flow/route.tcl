@@ -22,7 +22,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
-detailed_placement
+# A long-wire buffer can land over a macro; the search for a legal site then
+# needs more than the default 100 rows (27 um): with it, wire6934 found no
+# site (DPL-0036) in the first run with the slew margin.
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
