@@ -108,8 +108,11 @@ Diagnosis
   at points beside the missing M2 pieces at x = 190.4 um. The extraction therefore
   rewrote the wires, and the rewritten ends break the corner-spacing and enclosure
   rules. A pass-through ECO now copies the routed database unchanged, and an ECO that
-  edits writes its database before the last extraction (commit d005b2c). Whether the
-  rewrite alone causes every one of these markers is shown only by r08.
+  edits writes its database before the last extraction (commit d005b2c). OpenROAD's
+  ``drt::check_drc``, run by hand over one window (x 160 to 210 um, y 0 to 60 um) with
+  the router's default grid, found 99 markers in the routed database and 48,250 in the
+  ECO's output. Whether the rewrite alone causes every marker of sign-off is shown only
+  by r08.
 * Electrical: two data pins over the 320 ps slew limit at SS on extracted wires, which
   global-route estimates had put under it. ``repair_design`` at global route now keeps a
   20% slew and capacitance margin (commit d005b2c), and the ECO acts on slew and
