@@ -97,7 +97,7 @@ $(ROUTE): $(STAMPS)/route
 # extracted wires, with an incremental reroute; nothing changes when nothing
 # misses.
 eco: $(ECO)
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock_slew.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
 $(ECO): $(STAMPS)/eco
 	$(call openroad_stage,flow/eco.tcl,5_3_eco)
 

@@ -2,8 +2,8 @@
 #
 # Times the routed block on its extracted wires and mends the last hold
 # misses, slew and capacitance misses and clock-pin slew misses (at TT)
-# there, then routes the signal nets again from incremental global-route
-# guides. When nothing misses, the routed database passes through unchanged.
+# there, then routes the nets that changed again from incremental
+# global-route guides. When nothing misses, the routed database passes through unchanged.
 # Margins are in ps and may be set from the environment.
 
 source flow/lib.tcl
@@ -11,32 +11,25 @@ load_design $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/itm_flow.sdc
 set block [ord::get_db_block]
-# Any edit costs a whole detailed route (below), so the ECO acts on misses
-# only: hold under 0 ps on its own extraction, which read the same worst hold
-# as sign-off on run r06 (+1.1 ps).
+# The ECO acts on misses only: hold under 0 ps on its own extraction, which
+# read the same worst hold as sign-off on run r06 (+1.1 ps).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55}]
 # The clock slew limit is the TT corner's; 55 ps leaves 5 ps to sign-off's 60.
 
-# Extraction
-# The cut resistances are the platform's, read from its RC script.
-proc extract_routed {} {
-    global platform build
-    set handle [open $platform/setRC.tcl]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via ohms_k]} {
-            [[ord::get_db_tech] findLayer $via] setResistance [expr {$ohms_k * 1000.0}]
-        }
+# Extraction, in a session of its own (flow/eco_extract.tcl)
+proc extract_routed {database} {
+    global build
+    set lines [exec env ECO_DATABASE=$database ECO_SPEF=$build/5_3_eco.spef \
+        openroad -no_splash -no_init -exit flow/eco_extract.tcl 2>@1]
+    if {![string match "*ECO_EXTRACT_DONE*" $lines]} {
+        error "eco: the extraction did not finish:\n$lines"
     }
-    close $handle
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/5_3_eco.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build/5_3_eco.spef
     }
 }
-extract_routed
+extract_routed $build/5_route.odb
 
 # Misses
 set worst_hold [sta::worst_slack -min]
@@ -74,10 +67,7 @@ puts "eco: [llength $slew_nets] clock nets with a pin over $clock_slew_limit ps 
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical_misses slew or capacitance misses on extracted wires"
 
-# Extraction rewrites the wires' encoding, and the GDS reader then dropped 13
-# short M2 pieces of the rewritten wires (run r07, sign-off's LVS item
-# gds/wires). The routed database is therefore copied unchanged, and after
-# an edit it is written before the last extraction.
+# The routed database passes through as a copy of the file.
 if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0 && $electrical_misses == 0} {
     puts "eco: nothing to mend, the routed database passes through"
     file copy -force $build/5_route.odb $build/5_3_eco.odb
@@ -107,22 +97,23 @@ if {$worst_hold < $hold_margin} {
 }
 detailed_placement
 check_placement -verbose
-# Every signal net is routed again from the new guides. With the wires of
-# the changed nets alone destroyed, the router reported 1,377,189 violations
-# after its first iteration on the r07 database (2 nets changed), and the run
-# was stopped; the cause was not found.
-set changed 0
+# The wires of every net whose pins were added, moved or resized are
+# destroyed and routed again from the incremental guides.
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        incr changed
-    }
-}
-puts "eco: $changed cells added, moved or resized"
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -146,7 +137,7 @@ global_connect
 check_placement -verbose
 
 write_db $build/5_3_eco.odb
-extract_routed
+extract_routed $build/5_3_eco.odb
 puts [format "eco: worst hold %.1f ps after the ECO" [sta::worst_slack -min]]
 foreach miss [clock_slew_misses $build/5_3_eco.odb] {
     lassign $miss net_name driver_name master slew pin
