@@ -129,4 +129,8 @@ clock tree, insertion/skew   SS 161.4 / 32.1 ps, TT 121.4 / 22.2, FF 99.7 / 16.5
 floorplan check              pass (52.8% starting utilization, 2.000:1)
 scan flush                   pass, 17 chains, 590 clocks
 four-state reset, RTL        pass, 2,500 pixel and 236 ring clocks
+four-state reset, routed     pass, 2,500 pixel and 236 ring clocks
+model check, ΔE ITP          pass, max 0.4651, mean 0.0953 (gain 4)
 ===========================  =====================================================
+
+``make signoff`` ended with ``make signoff: failed: signoff-run``; every own step passed.

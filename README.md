@@ -8,7 +8,7 @@ highlights found by a 3x3 maximum and a self-guided filter. Configuration and st
 over a register ring on its own 100 MHz clock. The block is hardened flat on ASAP7 under
 the fab's yield-approved cell list, with seven SRAM macros and about 60,000 cells.
 
-![Placed block](doc/placement.png)
+![Routed block](doc/layout.png)
 
 The specification, the interface specification (ports, registers and protocols) and the
 review table, with the test or run that covers each finding, are in `doc/`. Runs and
@@ -16,13 +16,16 @@ their records are in `runs/`. The RTL is frozen at commit 0f47125.
 
 ## Status
 
-The design is **not signed off**. The first full pass (run r05) reached global routing
-with setup and hold met and no overflow, and sign-off's gatesim, equiv, rtl, structure
-and crossings pass on that netlist. Its detailed route reached 0 violations but was lost
-when fill failed, so no GDS and no whole sign-off run exist yet, and DRC, LVS, extracted
-timing, power and IR drop are not measured. The clock tree misses its insertion and skew targets. Every
-measured miss stands in `signoff/pending` with its figure. The table gives the targets of
-the specification against the latest measured figure, with the run that made it.
+The design is **not signed off**. Run r07, the first `make signoff` from a clean
+checkout, reached GDS and a whole sign-off run: 22 checks passed, among them setup
+(+40.1 ps) and hold (+0.4 ps) in both modes at every corner, clock-pin slew (54.2 ps at
+TT), IR drop, power, gatesim, equiv, crossings, coverage and mutants. It failed routing,
+DRC and LVS on wires that the ECO stage's extraction had rewritten, and electrical on two
+data pins at SS; the flow was mended for both (runs/r07_clean_checkout.rst). Run r08,
+the same checkout restarted from global route with those fixes, is described in
+runs/r08_release.rst with how far it got. Every measured miss stands in
+`signoff/pending` with its figure. The table gives the targets of the specification
+against the latest measured figure, with the run that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,18 +33,19 @@ the specification against the latest measured figure, with the run that made it.
 | latency, input to output | at most 3,969 clocks | 3,942 | bench `test=workload`, commit 0f47125 |
 | ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14 |
 | cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized | sign-off size check, r05 |
-| setup, every mode and corner, 0.952 ns | slack at least 0 | +33.0 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r06 |
-| hold, every mode and corner | slack at least 0 | +1.1 ps, extracted | sign-off `slack`, r06 |
-| clock-pin slew at TT | at most 60 ps | 80.8 ps on 28 of 8,892 pins (miss) | sign-off `clocks`, r06 |
-| DRC, LVS | clean | pass (DRC on 84 of 420 windows) | sign-off `drc`, `lvs`, r06 |
-| power on the workload | budget | 73.3 mW (estimate, macros at their budgets) | sign-off `power`, r06 |
-| insertion delay of `pix_clk` | at most 350 ps | 166.5 ps at SS, extracted | `make clock-check`, r06 |
-| clock skew of `pix_clk` | at most 80 ps | 33.4 ps at SS, extracted | `make clock-check`, r06 |
-| static IR drop | at most 3% per rail | 1.67% (estimate, macros at their budgets) | sign-off `ir`, r06 |
-| banned cells, SLVT share | 0, at most 28% | 6 banned (clock-tree dummy loads) and 0.7% SLVT in the routed netlist (miss) | `make audit-final`, r06 |
-| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.9% | `make check-floorplan`, r05 |
-| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r06 |
-| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates`, r06 |
+| setup, every mode and corner, 0.952 ns | slack at least 0 | +40.1 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r07 (403ca8a) |
+| hold, every mode and corner | slack at least 0 | +0.4 ps, extracted | sign-off `slack`, r07 (403ca8a) |
+| clock-pin slew at TT | at most 60 ps | 54.2 ps, 0 of 8,892 pins over | sign-off `clocks`, r07 (403ca8a) |
+| electrical (slew, capacitance) | Liberty limits | 2 pins over 320 ps at SS (377.7 ps at worst) | sign-off `electrical`, r07 (403ca8a) |
+| DRC, LVS | clean | fail: wires rewritten by the ECO's extraction (mended in the flow); r06 passed both | sign-off `routing`, `drc`, `lvs`, r07 (403ca8a) |
+| power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power`, r07 (403ca8a) |
+| insertion delay of `pix_clk` | at most 350 ps | 161.4 ps at SS, extracted | `make clock-check`, r07 (403ca8a) |
+| clock skew of `pix_clk` | at most 80 ps | 32.1 ps at SS, extracted | `make clock-check`, r07 (403ca8a) |
+| static IR drop | at most 3% per rail | 1.67% VDD, 1.63% VSS (estimate, macros at their budgets) | sign-off `ir`, r07 (403ca8a) |
+| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (448 clock buffers) in the routed netlist | `make audit-final`, r07 (403ca8a) |
+| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.8% | `make check-floorplan`, r07 (403ca8a) |
+| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r07 (403ca8a) |
+| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates`, r07 (403ca8a) |
 
 ## Building and testing
 
