@@ -120,10 +120,46 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route \
-    -output_drc $build/reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched, as it did in run r08 on a scan input. The wires of
+# that pin's net are then destroyed as well and the route is run again, up
+# to four times. Each attempt's log is in the reports folder.
+set attempt 0
+while 1 {
+    incr attempt
+    set log $build/reports/5_3_eco_route_$attempt.log
+    utl::redirectFileBegin $log
+    set failed [catch {
+        detailed_route \
+            -output_drc $build/reports/5_3_eco_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    } message]
+    utl::redirectFileEnd
+    if {!$failed} {
+        puts "eco: detailed route ended in attempt $attempt"
+        break
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+        error "eco: detailed route failed in attempt $attempt ($message); see $log"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $pin_name, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    puts "eco: DRT-1231 on $pin_name; the wires of [$net getName] are routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 # Fill, as in the routing stage
 set fillers {}
