@@ -26,6 +26,18 @@ Restarts
   upsized that leaf, repaired hold and set out to route every signal net again. The
   stage was stopped, and commit ec9771b reroutes only the nets that changed, from a
   database whose wires the extraction has not touched.
+* Commit ec9771b: the ECO routed 4 changed nets with no violation at 20% of the first
+  iteration, and then stopped on a net it had not touched::
+
+      [ERROR DRT-1231] Pin u_spatial.u_mask.u_divider.g_step\[2\].divisor\[12\]$_DFF_P_/SE does not have access point
+      Error: eco.tcl, 126 DRT-1231
+
+  The retry for this (commit after ec9771b) has not run yet. To reach a whole sign-off
+  run in this session, the ECO stage was run with ``ECO_HOLD_MARGIN=-1`` and
+  ``ECO_CLOCK_SLEW=60`` in the environment, so that it passed the routed database
+  through unchanged: the hold miss of 0.2 ps and the clock pin at 55.27 ps (under
+  sign-off's 60) stay in the design of r08. This is the one stage of r08 whose result
+  the committed defaults would not give.
 
 Flow figures
 ============
@@ -59,3 +71,38 @@ The global-route congestion map of r08 is ``doc/congestion.png`` (``make records
 489 by 246 tiles, usage over capacity on M2 to M7 54.8% on average, 88.9% at the 99th
 percentile and 95.8% at most, and no tile with a layer over its capacity. The macros
 show as full because the router counts their blockages as used.
+
+Sign-off
+========
+
+The whole ``signoff run signoff/itm.toml -j 8 --record`` of ``make signoff`` on r08, as
+far as it had printed when this record was written::
+
+    PASS  electrical   13 of 13 items passed, 499 s
+    FAIL  slack        34 of 36 items passed, 506 s
+            fail hold/func/FF: -0.000247 ns (at least 0), u_spatial.u_luma_linebuf.g_bank[0].u_line.write_data[233]$_DFFE_PP_/QN to u_zone_stats.write_word[49]$_DFF_P_/SI; 1 of 18855 endpoints miss, by 0.000247 ns in all
+            fail hold/shift/FF: -0.000247 ns (same path)
+    PASS  lvs          7 of 7 items passed, 554 s
+    PASS  clocks       16 of 16 items passed, 1004 s
+    FAIL  gatesim      8 of 16 items passed, 1164 s
+            fail final/test=frames: fails from seed1: BENCH FAIL frames: video clock 1237 line 0 x 0: expected valid 1 sol 1 sof 1 rgb 323 34a 64f, got valid 1 sol 1 sof 1 rgb 378 38e 56f
+            (and the same for the other seven bench runs)
+    PASS  routing      6 of 6 items passed, 1272 s
+
+design, bench, size, placement, structure, grid, coverage, crossings, equiv,
+parasitics, corners, power, exceptions, constrained, sdc, ir and macros passed too. The
+routing check and LVS, which failed on r07's rewritten wires, pass, and the GDS writer
+gave no 'Joining path' warning (3,617 zero-extension points in the final DEF, as in r06).
+Electrical passes with the slew margin at global route.
+
+Two misses remain, both in ``signoff/pending``:
+
+* Hold at FF, 0.25 ps short on one scan input, which the ECO stage would have mended
+  had its reroute not stopped on DRT-1231 (above).
+* Gate-level simulation of the routed netlist fails every bench run from the random
+  initial state of seed 1, at the first output pixel, while the states of seeds 2 and 3
+  and all ones pass, the synthesized netlist passes from every state, and r07's routed
+  netlist passed all 16 runs. Since only one random state fails, a register without a
+  reset whose value reaches the output in the first frame is suspected; it has not been
+  found. The four-state reset check (control outputs only) does not cover it. This is a
+  design question for the next session, and any RTL change for it will cite this run.

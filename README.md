@@ -17,14 +17,12 @@ their records are in `runs/`. The RTL is frozen at commit 0f47125.
 ## Status
 
 The design is **not signed off**. Run r07, the first `make signoff` from a clean
-checkout, reached GDS and a whole sign-off run: 22 checks passed, among them setup
-(+40.1 ps) and hold (+0.4 ps) in both modes at every corner, clock-pin slew (54.2 ps at
-TT), IR drop, power, gatesim, equiv, crossings, coverage and mutants. It failed routing,
-DRC and LVS on wires that the ECO stage's extraction had rewritten, and electrical on two
-data pins at SS; the flow was mended for both (runs/r07_clean_checkout.rst). Run r08,
-the same checkout restarted from global route with those fixes, is described in
-runs/r08_release.rst with how far it got. Every measured miss stands in
-`signoff/pending` with its figure. The table gives the targets of the specification
+checkout, reached GDS and a whole sign-off run; its routing, DRC, LVS and electrical
+failures were mended in the flow (runs/r07_clean_checkout.rst). Run r08, the same
+checkout carried on from global route with those fixes, passes routing, LVS, electrical
+and clocks, and misses hold by 0.25 ps at FF on one scan input and gate-level simulation
+from one random initial state (runs/r08_release.rst). Both misses stand in
+`signoff/pending` with their figures. The table gives the targets of the specification
 against the latest measured figure, with the run that made it.
 
 | target | limit | measured | run |
@@ -34,10 +32,12 @@ against the latest measured figure, with the run that made it.
 | ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14 |
 | cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized | sign-off size check, r05 |
 | setup, every mode and corner, 0.952 ns | slack at least 0 | +40.1 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r07 (403ca8a) |
-| hold, every mode and corner | slack at least 0 | +0.4 ps, extracted | sign-off `slack`, r07 (403ca8a) |
-| clock-pin slew at TT | at most 60 ps | 54.2 ps, 0 of 8,892 pins over | sign-off `clocks`, r07 (403ca8a) |
-| electrical (slew, capacitance) | Liberty limits | 2 pins over 320 ps at SS (377.7 ps at worst) | sign-off `electrical`, r07 (403ca8a) |
-| DRC, LVS | clean | fail: wires rewritten by the ECO's extraction (mended in the flow); r06 passed both | sign-off `routing`, `drc`, `lvs`, r07 (403ca8a) |
+| hold, every mode and corner | slack at least 0 | -0.25 ps at FF on 1 of 18,855 endpoints (miss) | sign-off `slack`, r08 (ec9771b) |
+| clock-pin slew at TT | at most 60 ps | under 60 ps on every pin (55.3 ps by the ECO's measure) | sign-off `clocks`, r08 (ec9771b) |
+| electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical`, r08 (ec9771b) |
+| routing rules, LVS | clean | pass | sign-off `routing`, `lvs`, r08 (ec9771b) |
+| DRC of the GDS | clean | r08 not finished when this was written; r06 passed, r07 failed on the rewritten wires | sign-off `drc`, r06 and r07 |
+| gate-level simulation of the routed netlist | every run passes | 8 of 8 runs fail from random state seed 1 (miss); other states pass | sign-off `gatesim`, r08 (ec9771b) |
 | power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power`, r07 (403ca8a) |
 | insertion delay of `pix_clk` | at most 350 ps | 161.4 ps at SS, extracted | `make clock-check`, r07 (403ca8a) |
 | clock skew of `pix_clk` | at most 80 ps | 32.1 ps at SS, extracted | `make clock-check`, r07 (403ca8a) |
@@ -62,7 +62,8 @@ sign-off command and the project's own scripts; it takes hours.
 | target | what it does |
 |---|---|
 | `make libs` | restricted Liberty files, derived from the kit by removing cells |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `gds` | one flow stage each, with its database under `build/itm/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one flow stage each, with its database under `build/itm/` |
+| `make records RUN=rNN` | routed layout picture, congestion map and worst paths of a run, for `doc/` and `runs/` |
 | `make audit`, `audit-final` | banned cells and SLVT share of the placed or final netlist |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers |
 | `make clock-check` | insertion delay and skew of `pix_clk` at every corner |
