@@ -18,7 +18,7 @@ r05 first full pass       ca27848   global route          +10.9      0.0        
 r05 detailed route        ca27848   route, iteration 0    n/a        n/a        n/a        0         13,097 n/a            n/a
 r06 routed                37fcc31   GDS, sign-off run     see r06    see r06    see r06    0         0      n/a            65,767
 r07 clean checkout        403ca8a   GDS, sign-off run     +40.1      0.0        +0.4       0         29,848 8,750          64,450
-r08 release               ec9771b   GDS, sign-off run     see r08    0.0        -0.25      0         0      see r08        64,494
+r08 release               ec9771b   GDS, sign-off run     +41.5      0.0        -0.25      0         0      see r08        64,494
 ========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
 
 The records of the runs that decided something:

@@ -89,8 +89,11 @@ far as it had printed when this record was written::
             (and the same for the other seven bench runs)
     PASS  routing      6 of 6 items passed, 1272 s
 
-design, bench, size, placement, structure, grid, coverage, crossings, equiv,
-parasitics, corners, power, exceptions, constrained, sdc, ir and macros passed too. The
+design, bench, size, placement, structure, grid, coverage, crossings, equiv, rtl,
+parasitics, corners, power, exceptions, constrained, sdc, ir and macros passed too. Setup
+slack is +41.5 ps at SS. The worst setup and hold paths at SS and FF are in
+``runs/r08_paths.txt`` and the routed layout picture is ``doc/layout.png``, both from
+r08 (``make records``' scripts). The
 routing check and LVS, which failed on r07's rewritten wires, pass, and the GDS writer
 gave no 'Joining path' warning (3,617 zero-extension points in the final DEF, as in r06).
 Electrical passes with the slew margin at global route.

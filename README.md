@@ -31,7 +31,7 @@ against the latest measured figure, with the run that made it.
 | latency, input to output | at most 3,969 clocks | 3,942 | bench `test=workload`, commit 0f47125 |
 | ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14 |
 | cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized | sign-off size check, r05 |
-| setup, every mode and corner, 0.952 ns | slack at least 0 | +40.1 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r07 (403ca8a) |
+| setup, every mode and corner, 0.952 ns | slack at least 0 | +41.5 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r08 (ec9771b) |
 | hold, every mode and corner | slack at least 0 | -0.25 ps at FF on 1 of 18,855 endpoints (miss) | sign-off `slack`, r08 (ec9771b) |
 | clock-pin slew at TT | at most 60 ps | under 60 ps on every pin (55.3 ps by the ECO's measure) | sign-off `clocks`, r08 (ec9771b) |
 | electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical`, r08 (ec9771b) |
