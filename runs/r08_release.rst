@@ -75,8 +75,7 @@ show as full because the router counts their blockages as used.
 Sign-off
 ========
 
-The whole ``signoff run signoff/itm.toml -j 8 --record`` of ``make signoff`` on r08, as
-far as it had printed when this record was written::
+The whole ``signoff run signoff/itm.toml -j 8 --record`` of ``make signoff`` on r08::
 
     PASS  electrical   13 of 13 items passed, 499 s
     FAIL  slack        34 of 36 items passed, 506 s
@@ -88,13 +87,17 @@ far as it had printed when this record was written::
             fail final/test=frames: fails from seed1: BENCH FAIL frames: video clock 1237 line 0 x 0: expected valid 1 sol 1 sof 1 rgb 323 34a 64f, got valid 1 sol 1 sof 1 rgb 378 38e 56f
             (and the same for the other seven bench runs)
     PASS  routing      6 of 6 items passed, 1272 s
+    PASS  rtl          6 of 6 items passed, 1655 s
+    PASS  mutants      2 of 2 items passed, 1920 s
+    PASS  drc          3 of 3 items passed, 1932 s
+    SIGNOFF FAIL itm (not signed off): 25 passed; failed: gatesim, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 design, bench, size, placement, structure, grid, coverage, crossings, equiv, rtl,
 parasitics, corners, power, exceptions, constrained, sdc, ir and macros passed too. Setup
 slack is +41.5 ps at SS. The worst setup and hold paths at SS and FF are in
 ``runs/r08_paths.txt`` and the routed layout picture is ``doc/layout.png``, both from
 r08 (``make records``' scripts). The
-routing check and LVS, which failed on r07's rewritten wires, pass, and the GDS writer
+routing check, DRC and LVS, which failed on r07's rewritten wires, pass, and the GDS writer
 gave no 'Joining path' warning (3,617 zero-extension points in the final DEF, as in r06).
 Electrical passes with the slew margin at global route.
 
@@ -109,3 +112,7 @@ Two misses remain, both in ``signoff/pending``:
   reset whose value reaches the output in the first frame is suspected; it has not been
   found. The four-state reset check (control outputs only) does not cover it. This is a
   design question for the next session, and any RTL change for it will cite this run.
+
+``lock`` was not applicable in the clone, which stood outside the project folder;
+``signoff run signoff/itm.toml --only lock`` in the project passes. The figures of this
+run are in ``runs/signoff.csv`` (written by ``--record``).

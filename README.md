@@ -19,8 +19,8 @@ their records are in `runs/`. The RTL is frozen at commit 0f47125.
 The design is **not signed off**. Run r07, the first `make signoff` from a clean
 checkout, reached GDS and a whole sign-off run; its routing, DRC, LVS and electrical
 failures were mended in the flow (runs/r07_clean_checkout.rst). Run r08, the same
-checkout carried on from global route with those fixes, passes routing, LVS, electrical
-and clocks, and misses hold by 0.25 ps at FF on one scan input and gate-level simulation
+checkout carried on from global route with those fixes, passes DRC, routing, LVS,
+electrical, clocks and mutants (25 checks), and misses hold by 0.25 ps at FF on one scan input and gate-level simulation
 from one random initial state (runs/r08_release.rst). Both misses stand in
 `signoff/pending` with their figures. The table gives the targets of the specification
 against the latest measured figure, with the run that made it.
@@ -36,7 +36,7 @@ against the latest measured figure, with the run that made it.
 | clock-pin slew at TT | at most 60 ps | under 60 ps on every pin (55.3 ps by the ECO's measure) | sign-off `clocks`, r08 (ec9771b) |
 | electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical`, r08 (ec9771b) |
 | routing rules, LVS | clean | pass | sign-off `routing`, `lvs`, r08 (ec9771b) |
-| DRC of the GDS | clean | r08 not finished when this was written; r06 passed, r07 failed on the rewritten wires | sign-off `drc`, r06 and r07 |
+| DRC of the GDS | clean | pass | sign-off `drc`, r08 (ec9771b) |
 | gate-level simulation of the routed netlist | every run passes | 8 of 8 runs fail from random state seed 1 (miss); other states pass | sign-off `gatesim`, r08 (ec9771b) |
 | power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power`, r07 (403ca8a) |
 | insertion delay of `pix_clk` | at most 350 ps | 161.4 ps at SS, extracted | `make clock-check`, r07 (403ca8a) |
