@@ -71,6 +71,9 @@ puts "eco: $electrical_misses slew or capacitance misses on extracted wires"
 if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0 && $electrical_misses == 0} {
     puts "eco: nothing to mend, the routed database passes through"
     file copy -force $build/5_route.odb $build/5_3_eco.odb
+    # The copy keeps the routed database's date, which would leave the
+    # target older than its stamp and have make run the stage again.
+    file mtime $build/5_3_eco.odb [clock seconds]
     exit
 }
 
