@@ -116,3 +116,22 @@ Two misses remain, both in ``signoff/pending``:
 ``lock`` was not applicable in the clone, which stood outside the project folder;
 ``signoff run signoff/itm.toml --only lock`` in the project passes. The figures of this
 run are in ``runs/signoff.csv`` (written by ``--record``).
+
+Own checks on r08
+=================
+
+The ``make signoff`` steps after the sign-off run were stopped, because each of them ran
+the ECO stage again (fixed in commit 049ccf9), and the project's scripts were run by hand
+on r08's routed netlist and database instead:
+
+===========================  =====================================================
+check                        result
+===========================  =====================================================
+cell audit (routed netlist)  pass: 0 banned, 448 SLVT cells (0.7%)
+clock tree, insertion/skew   SS 161.4 / 32.1 ps, TT 121.4 / 22.2, FF 99.7 / 16.5: pass
+scan flush                   pass, 17 chains, 590 clocks
+four-state reset, routed     pass, 2,500 pixel and 236 ring clocks
+===========================  =====================================================
+
+The floorplan check and the model check were not run on r08; their inputs are r07's,
+where both passed.
