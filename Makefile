@@ -37,7 +37,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: bench-fails records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -151,7 +151,7 @@ early: $(PLACE)
 # Continuous integration
 # Model and table checks, unit benches, the sign-off function groups, and the
 # flow through placement with its early sign-off and floorplan checks.
-ci: model-check unit audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
+ci: model-check unit bench-fails audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) check-floorplan audit early
@@ -159,6 +159,18 @@ ci: model-check unit audit-fails check-floorplan-fails clock-check-fails records
 model-check:
 	python3 model/gen_tables.py --check
 	python3 model/delta_e.py
+
+# The bench must refuse a case whose power-up resets are shorter than the
+# specification's 4 ring clocks: a copy of the frames run with a ring reset of 3.
+POWERUP_BAD := build/bench/powerup_bad
+bench-fails:
+	bash tests/run_bench.sh
+	rm -rf $(POWERUP_BAD) && mkdir -p $(POWERUP_BAD)/tests/cases
+	cp tests/cases/frames.* $(POWERUP_BAD)/tests/cases/
+	sed -i 's/^1100000000000004/1100000000000003/' $(POWERUP_BAD)/tests/cases/frames.ring
+	! cmp -s tests/cases/frames.ring $(POWERUP_BAD)/tests/cases/frames.ring
+	cd $(POWERUP_BAD) && { ../obj/Vitm_tb +test=frames +period_ns=0.952 > run.log 2>&1 || true; }
+	grep -q "BENCH FAIL frames: case error: power-up resets of 48 pixel and 3 ring clocks" $(POWERUP_BAD)/run.log
 
 unit:
 	$(MAKE) -C tests/unit/arith all-bits

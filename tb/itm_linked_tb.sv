@@ -11,7 +11,8 @@ module itm_linked_tb;
   localparam int MAX_REPORTS = 20;
   localparam int ACCESS_CLOCKS = 10;
   localparam int READY_POLLS = 100;
-  localparam int STARTUP_CLOCKS = 16;
+  // Both resets held together for at least 4 ring clocks at power-up (48 pixel clocks)
+  localparam int STARTUP_CLOCKS = 48;
   localparam int GO_LEAD_CLOCKS = 2500;
   localparam realtime WATCHDOG_NS = 400000.0;
 

@@ -242,6 +242,31 @@ module itm_tb;
     end
     end_clock = video_command[video_count][31:0];
 
+    // Power-up as the interface specification requires: both resets asserted together
+    // from the start for at least 4 ring clocks
+    begin
+      int pixel_reset_clocks;
+      int ring_reset_clocks;
+      pixel_reset_clocks = 0;
+      ring_reset_clocks = 0;
+      for (int i = 0; i < video_count; i++)
+        if (video_command[i][63:56] == OP_PIX_RESET && video_command[i][31:0] == 1) begin
+          pixel_reset_clocks = int'(video_command[i][55:32]) + 1;
+          break;
+        end
+      for (int i = 0; i < ring_count; i++)
+        if (ring_command[i][127:120] != OP_READS) begin
+          if (ring_command[i][127:120] == OP_RING_RESET && ring_command[i][119:96] == 0)
+            ring_reset_clocks = int'(ring_command[i][95:64]);
+          break;
+        end
+      if (ring_reset_clocks < 4 || real'(pixel_reset_clocks) * 2.0 * pix_half < 4.0 * 2.0 * ring_half) begin
+        $display("BENCH FAIL %s: case error: power-up resets of %0d pixel and %0d ring clocks, under 4 ring clocks",
+                 test_name, pixel_reset_clocks, ring_reset_clocks);
+        $finish;
+      end
+    end
+
     // Both resets asserted at the first edges, inputs idle
     pix_clk = 1'b0;
     ring_clk = 1'b0;

@@ -33,7 +33,12 @@ OP_RING_IDLE = 0x13
 OP_RING_END = 0x1F
 
 RING_CLOCK = itm.RING_PERIOD_PS / itm.PIX_PERIOD_PS
-STARTUP_CLOCKS = 16
+# At power-up both resets are asserted together for at least 4 ring clocks (interface
+# specification, Both resets): the ring reset is held for 4 ring clocks, the pixel reset
+# for 48 pixel clocks, which covers them.
+STARTUP_RING_CLOCKS = 4
+STARTUP_CLOCKS = 48
+assert STARTUP_CLOCKS >= STARTUP_RING_CLOCKS * RING_CLOCK + 1
 WINDOW_MARGIN = 80
 
 # Addresses
@@ -51,7 +56,7 @@ class Case:
         self.rng = np.random.default_rng(seed)
         self.stimulus = itm.Stimulus()
         self.stimulus.pixel_resets.append(itm.PixelReset(0, STARTUP_CLOCKS))
-        self.stimulus.ring.append(itm.RingReset(3))
+        self.stimulus.ring.append(itm.RingReset(STARTUP_RING_CLOCKS))
         self.clock = STARTUP_CLOCKS + itm.spatial.POST_RESET_CLOCKS + WINDOW_MARGIN
         self.last_input = 0
         self.last_period = 0
