@@ -110,8 +110,8 @@ Two misses remain, both in ``signoff/pending``:
   and all ones pass, the synthesized netlist passes from every state, and r07's routed
   netlist passed all 16 runs. Since only one random state fails, a register without a
   reset whose value reaches the output in the first frame is suspected; it has not been
-  found. The four-state reset check (control outputs only) does not cover it. This is a
-  design question for the next session, and any RTL change for it will cite this run.
+  found at the time. The four-state reset check (control outputs only) does not cover
+  it. The diagnosis below found the cause in the bench's cases, not in the netlist.
 
 ``lock`` was not applicable in the clone, which stood outside the project folder;
 ``signoff run signoff/itm.toml --only lock`` in the project passes. The figures of this
@@ -135,3 +135,44 @@ four-state reset, routed     pass, 2,500 pixel and 236 ring clocks
 
 The floorplan check and the model check were not run on r08; their inputs are r07's,
 where both passed.
+
+Diagnosis of the gatesim miss
+=============================
+
+Run by hand on r08's gate-level simulation builds (the sign-off command's own Verilator
+builds of the routed and synthesized netlists, repeated with their ``.cmd`` files):
+
+* The routed netlist failed ``test=frames`` from seed 1 only, of seeds 1 to 10; the
+  synthesized netlist passed seeds 1 to 10; the RTL bench from random states passed
+  seeds 1 to 6 and 8. Seed 7 of the RTL bench stopped at time 0 on the histogram's
+  read-and-write assertion, before the reset tree had been loaded (see below).
+* A probe bound into the routed netlist's build dumped all 8,892 registers at clock
+  1,230. Against seeds 2 to 4, which agree with each other, seed 1 differed in the
+  active configuration ``cfg``, the pending copy and the ring side's staging copy (66
+  bits each), and downstream only in the data path that they steer.
+* A trace of the configuration crossing from time 0 showed why. The cases held the pixel
+  reset for 16 pixel clocks and the ring reset for 3 ring clocks. The ring side's reset
+  tree (pin register and fan-out register) acts at the third ring edge, 25 ns, while the
+  pixel side left reset at about 17 ns. Before that edge the ring side ran from its
+  random state: ``request`` was 1, so the pixel side's synchronizer showed a transfer and
+  the pixel side copied the staging copy, never loaded since power-up, and applied it at
+  the first ``vi_sof``; the ring side's ``reload_acknowledge`` was also 1, so the pixel
+  side took its reload as answered. The configuration crossing's synchronizers have no
+  reset by design, and the interface specification (Resets, Both resets) requires both
+  resets to be asserted together for at least 4 ring clocks at power-up for this reason.
+  The cases broke that rule.
+
+Fix (commit 57e8a35): the case generator holds the ring reset for 4 ring clocks and the
+pixel reset for 48 pixel clocks (4.6 ring clocks), the linked-pair bench holds both for
+48, and the bench stops with a case error when the power-up resets are shorter than 4
+ring clocks (``make bench-fails`` shows it doing so). With the regenerated cases, r08's
+routed netlist passed every one of the eight runs from seeds 1, 2 and 3, and both
+netlists passed ``test=frames`` from seeds 1 to 24. No design file changed. A whole
+sign-off run on the corrected cases is still to confirm it.
+
+Weakness found on the way, listed and not changed (RTL freeze): the histogram's
+assertion that no bin is read and written in one clock is enabled by the unit's reset
+input, which is itself a register; from a random start that register can read as out of
+reset at time 0, and the assertion then fires on junk before the reset has acted (RTL
+bench, seed 7). Sign-off's bench and mutant runs start the RTL from zeros and do not
+meet it, and the gate-level runs carry no assertions.
