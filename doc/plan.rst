@@ -703,8 +703,9 @@ cts            clock tree of drive-4 and larger SLVT buffers; each SRAM gets a l
 grt            global route without overflow, repair on its parasitics (hold margin 15 ps)
 route          detailed route, then LVT and SLVT fillers and decaps
 eco            extraction of the routed wires; clock-pin slew at TT and hold at every corner;
-               where a clock pin is over 55 ps or hold under 5 ps, leaf upsizing, hold repair and
-               an incremental reroute of the nets that changed; otherwise nothing changes
+               where a clock pin is over 58 ps or hold under 0 ps, leaf upsizing, hold repair and
+               an incremental reroute of the nets that changed (again with the wires of a pin's
+               net destroyed when the router stops on DRT-1231); otherwise nothing changes
 final, gds     final database, netlist, DEF and constraints; GDS with the platform's layer map
 =============  ==================================================================================
 

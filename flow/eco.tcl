@@ -14,8 +14,10 @@ set block [ord::get_db_block]
 # The ECO acts on misses only: hold under 0 ps on its own extraction, which
 # read the same worst hold as sign-off on run r06 (+1.1 ps).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55}]
-# The clock slew limit is the TT corner's; 55 ps leaves 5 ps to sign-off's 60.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 58}]
+# The clock slew limit is the TT corner's; 58 ps leaves 2 ps to sign-off's 60.
+# On run r08 this stage measured the worst clock pin at 55.27 ps and sign-off
+# at 55.267 ps on the same database, so the measure needs no wider margin.
 
 # Extraction, in a session of its own (flow/eco_extract.tcl)
 proc extract_routed {database} {
