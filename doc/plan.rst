@@ -703,9 +703,12 @@ cts            clock tree of drive-4 and larger SLVT buffers; each SRAM gets a l
 grt            global route without overflow, repair on its parasitics (hold margin 15 ps)
 route          detailed route, then LVT and SLVT fillers and decaps
 eco            extraction of the routed wires; clock-pin slew at TT and hold at every corner;
-               where a clock pin is over 58 ps or hold under 0 ps, leaf upsizing, hold repair and
-               an incremental reroute of the nets that changed (again with the wires of a pin's
-               net destroyed when the router stops on DRT-1231); otherwise nothing changes
+               a hold miss is first mended by giving the clock leaf buffer of its launching
+               register its LVT twin (same footprint and pins, no wire changes), kept only when
+               hold improves, setup stays met and the leaf's pins stay under 58 ps; otherwise,
+               and where a clock pin is over 58 ps, leaf upsizing, hold repair and an
+               incremental reroute of the nets that changed (again with the wires of a pin's
+               net destroyed when the router stops on DRT-1231); with no miss nothing changes
 final, gds     final database, netlist, DEF and constraints; GDS with the platform's layer map
 =============  ==================================================================================
 

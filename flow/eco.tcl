@@ -69,6 +69,91 @@ puts "eco: [llength $slew_nets] clock nets with a pin over $clock_slew_limit ps 
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical_misses slew or capacitance misses on extracted wires"
 
+# Hold misses are mended first without touching a wire: the clock leaf
+# buffer that drives the launching register of a missing path gets its LVT
+# twin, which has the same footprint and pins and a later edge. A swap stays
+# only when, on the same extracted wires, hold at every corner is no worse
+# than before, setup stays at 0 or more, and the leaf's clock pins stay under
+# the slew limit at TT; otherwise it is undone and the misses go to the hold
+# repair below, which adds buffers and routes again.
+proc slower_twin {master_name} {
+    if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin] && [get_lib_cells -quiet */$twin] ne ""} {
+        return $twin
+    }
+    return ""
+}
+proc launch_leaf_driver {path_end} {
+    set start [get_property $path_end startpoint]
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst eq "NULL"} {
+        return "NULL"
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return "NULL"
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+set swapped {}
+if {$worst_hold < $hold_margin && [llength $slew_nets] == 0 && $electrical_misses == 0} {
+    set setup_before [sta::worst_slack -max]
+    set tried [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -slack_max $hold_margin] {
+        set leaf [launch_leaf_driver $path_end]
+        if {$leaf eq "NULL" || [dict exists $tried [$leaf getName]]} {
+            continue
+        }
+        dict set tried [$leaf getName] 1
+        set master [[$leaf getMaster] getName]
+        set twin [slower_twin $master]
+        if {$twin eq ""} {
+            continue
+        }
+        set hold_now [sta::worst_slack -min]
+        $leaf swapMaster [[ord::get_db] findMaster $twin]
+        set hold_after [sta::worst_slack -min]
+        set setup_after [sta::worst_slack -max]
+        if {$hold_after > $hold_now && $setup_after >= 0} {
+            puts [format "eco: %s from %s to %s: worst hold %.2f to %.2f ps, worst setup %.1f ps" \
+                [$leaf getName] $master $twin $hold_now $hold_after $setup_after]
+            lappend swapped [list $leaf $master]
+        } else {
+            puts [format "eco: %s to %s undone: worst hold %.2f to %.2f ps, worst setup %.1f ps" \
+                [$leaf getName] $twin $hold_now $hold_after $setup_after]
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+        }
+        if {[sta::worst_slack -min] >= $hold_margin} {
+            break
+        }
+    }
+    if {[llength $swapped] > 0} {
+        # The twins' clock-pin slews, on a copy of the database
+        write_db $build/5_3_eco_swap.odb
+        set swap_misses [clock_slew_misses $build/5_3_eco_swap.odb]
+        file delete $build/5_3_eco_swap.odb
+        if {[llength $swap_misses] > 0 || [sta::worst_slack -min] < $hold_margin} {
+            foreach miss $swap_misses {
+                puts "eco: after the swaps, [lindex $miss 1] ([lindex $miss 2]) drives [lindex $miss 4] at [lindex $miss 3] ps at TT"
+            }
+            puts "eco: the swaps are undone"
+            foreach swap $swapped {
+                lassign $swap leaf master
+                $leaf swapMaster [[ord::get_db] findMaster $master]
+            }
+            set swapped {}
+        } else {
+            set worst_hold [sta::worst_slack -min]
+            puts [format "eco: %d clock leaf buffers swapped; worst hold %.2f ps, worst setup %.1f ps (%.1f before)" \
+                [llength $swapped] $worst_hold [sta::worst_slack -max] $setup_before]
+            # Same cells, places and wires: the database is written as it
+            # stands, before any extraction in this session.
+            write_db $build/5_3_eco.odb
+            exit
+        }
+    }
+}
+
 # The routed database passes through as a copy of the file.
 if {$worst_hold >= $hold_margin && [llength $slew_nets] == 0 && $electrical_misses == 0} {
     puts "eco: nothing to mend, the routed database passes through"
