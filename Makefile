@@ -37,7 +37,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: bench-fails records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: bench-fails route-markers-fails records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -89,7 +89,7 @@ $(GRT): $(STAMPS)/grt
 	$(call openroad_stage,flow/route.tcl,5_1_grt)
 
 route: $(ROUTE)
-$(eval $(call stamp,route,flow/route_detail.tcl flow/lib.tcl constraints/itm_flow.sdc $(GRT)))
+$(eval $(call stamp,route,flow/route_detail.tcl flow/route_markers.tcl flow/lib.tcl constraints/itm_flow.sdc $(GRT)))
 $(ROUTE): $(STAMPS)/route
 	$(call openroad_stage,flow/route_detail.tcl,5_route)
 
@@ -97,7 +97,7 @@ $(ROUTE): $(STAMPS)/route
 # extracted wires, with an incremental reroute; nothing changes when nothing
 # misses.
 eco: $(ECO)
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/route_markers.tcl flow/lib.tcl constraints/itm_flow.sdc $(ROUTE)))
 $(ECO): $(STAMPS)/eco
 	$(call openroad_stage,flow/eco.tcl,5_3_eco)
 
@@ -151,7 +151,7 @@ early: $(PLACE)
 # Continuous integration
 # Model and table checks, unit benches, the sign-off function groups, and the
 # flow through placement with its early sign-off and floorplan checks.
-ci: model-check unit bench-fails audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
+ci: model-check unit bench-fails route-markers-fails audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
 	$(MAKE) check-floorplan audit early
@@ -205,6 +205,16 @@ records: $(GDS) $(GRT) $(LIBS)
 	$(OPENROAD) flow/congestion_map.tcl 2>&1 | tail -n 1
 	python3 scripts/congestion_map.py $(BUILD_DIR)/reports/congestion.csv --image doc/congestion.png
 	python3 scripts/worst_paths.py build/signoff/itm/timing --run $(RUN) --output runs/$(RUN)_paths.txt
+
+# The router-marker check must stop on a report with markers and on a
+# missing report.
+route-markers-fails:
+	@if ROUTE_REPORT=tests/cases/route_markers_bad.rpt openroad -no_splash -no_init -exit flow/route_markers.tcl; then \
+		echo "route_markers passed a report with markers"; exit 1; \
+	else echo "route_markers failed on tests/cases/route_markers_bad.rpt, as it must"; fi
+	@if ROUTE_REPORT=tests/cases/route_markers_missing.rpt openroad -no_splash -no_init -exit flow/route_markers.tcl; then \
+		echo "route_markers passed a missing report"; exit 1; \
+	else echo "route_markers failed on a missing report, as it must"; fi
 
 # The record scripts must stop on a grid with a hole and on a path without
 # its slack line.

@@ -7,6 +7,7 @@
 # Margins are in ps and may be set from the environment.
 
 source flow/lib.tcl
+source flow/route_markers.tcl
 load_design $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/itm_flow.sdc
@@ -228,7 +229,13 @@ while 1 {
     } message]
     utl::redirectFileEnd
     if {!$failed} {
-        puts "eco: detailed route ended in attempt $attempt"
+        # An ended route is not a clean one: run r09's ECO ended with 7
+        # spacing markers, which this check now stops on.
+        set markers [route_markers $build/reports/5_3_eco_drc.rpt]
+        if {$markers > 0} {
+            error "eco: detailed route ended in attempt $attempt with $markers markers (reports/5_3_eco_drc.rpt)"
+        }
+        puts "eco: detailed route ended in attempt $attempt with no marker"
         break
     }
     set handle [open $log]
