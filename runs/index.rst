@@ -19,6 +19,8 @@ r05 detailed route        ca27848   route, iteration 0    n/a        n/a        
 r06 routed                37fcc31   GDS, sign-off run     see r06    see r06    see r06    0         0      n/a            65,767
 r07 clean checkout        403ca8a   GDS, sign-off run     +40.1      0.0        +0.4       0         29,848 8,750          64,450
 r08 release               ec9771b   GDS, sign-off run     +41.5      0.0        -0.25      0         0      see r08        64,494
+r09 clean checkout        a9af8a9   ECO, part sign-off    met        0.0        +0.6       0         7      n/a            64,495
+r10 sign-off pass         2957b59   GDS, SIGNOFF PASS     +41.5      0.0        +2.0       0         0      8,756.7        64,494
 ========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
 
 The records of the runs that decided something:
@@ -32,4 +34,6 @@ The records of the runs that decided something:
    r06_routed
    r07_clean_checkout
    r08_release
+   r09_clean_checkout
+   r10_signoff_pass
    m01_mutants
