@@ -252,17 +252,16 @@ Third round
        count reaches 16,588,800, below 2^24, and a zone of the whole half at 4,095 sums
        to 67,931,136,000, below 2^36.
      - specification, Statistics and curve generator, and interface specification, Video
-       input. No bench run has a 4,320-line frame, which would exceed the testbench's
-       time limit, so the margins rest on the arithmetic.
+       input. The stats unit bench runs a 3,840 x 4,320 frame (``big_frame``); the
+       top-level testbench has none, since one would exceed its time limit.
    * - 24
      - The frame pixel count that divides the zone sum total into LAST_MEAN has 23 bits
        in the zone statistics and the divider, and wraps above 8,388,607 pixels. A half
        of 8K60 (16,588,800 pixels) reads a LAST_MEAN that is too high or 4,095.
      - medium
-     - None yet. Widening the counter and the divisor to 24 bits is an RTL change.
-       The effect is stated as a known limitation.
-     - open, pending the RTL change and a unit bench case for a frame above 2^23
-       pixels. Stated in the interface specification, Known limitations.
+     - The count and the divisor of the mean have 24 bits (RTL commit 0f47125).
+     - stats unit bench, ``big_frame`` (3,840 x 4,320, LAST_MEAN 1,590 against the
+       model), which fails with the count cut back to 23 bits (3,216 read)
    * - 25
      - If 256 consecutive frames pass without a phase 1 (linked mode with the host
        stopped, or blanking that abandons every build), the 8-bit frame tag wraps, and

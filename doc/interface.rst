@@ -545,8 +545,3 @@ OWN_CUT, LAST_MEAN, LAST_MAX, the scene-cut decision and the first curve built a
 the pause. After a pause of 256 or more frames without a build, a host must have every
 word cleared before it relies on the statistics again, for example by a pixel reset,
 which clears every word.
-
-LAST_MEAN is wrong for a frame of more than 8,388,607 pixels, such as a half of an 8K60
-frame (16,588,800 pixels), because the pixel count that divides the sum of the zone
-sums has 23 bits and wraps. The mean then reads too high, or 4,095. The histogram, the
-curve and the scene-cut decision do not use this count.

@@ -300,10 +300,10 @@ The counters are sized for the largest frame, a half of 8K60 with 3,840 x 4,320 
 in linked mode the sum of the own and the partner count fits 25 bits. Even a zone that
 collected the whole half at Y12 = 4,095 would sum to 67,931,136,000, below the 2^36
 (68,719,476,736) at which the zone sums and their total saturate. The pixel count of the
-frame, which divides that total into the mean, needs 24 bits as well, one more than the
-counter of the zone statistics has as built. No bench run covers a 4,320-line frame,
-since one would exceed the testbench's time limit, so these margins rest on the
-arithmetic alone.
+frame, which divides that total into the mean, has 24 bits as well. The statistics unit
+bench runs one such half (case ``big_frame``) and compares the counts, the curve and
+LAST_MEAN with the model. The top-level testbench has no 4,320-line frame, which would
+exceed its time limit.
 
 =====================  =====  =======  ==========================================
 word                   bits   field    content

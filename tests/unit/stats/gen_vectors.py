@@ -28,19 +28,28 @@ class Script:
         self.emit(CONFIG, c.linked, c.zone_width, c.zone_height, c.filter_strength,
                   c.cut_zone_threshold, c.cut_count_threshold, c.gain_low, c.gain_high)
 
-    def frame(self, pixels, period, link_cut=None, partner=None, abandon=False):
-        """A frame, with the exchange of linked mode when link_cut is given."""
-        height = len(pixels)
-        width = len(pixels[0])
-        self.emit(FRAME, width, height, period)
-        for line in pixels:
+    def frame(self, lines, period, height=None, link_cut=None, partner=None, abandon=False):
+        """A frame, with the exchange of linked mode when link_cut is given.
+
+        With a height above len(lines), the lines repeat down the frame, and only
+        they go into the script.
+        """
+        height = height or len(lines)
+        width = len(lines[0])
+        pixels = [lines[y % len(lines)] for y in range(height)]
+        counts = stats.histogram(pixels)
+        self.state, _ = stats.run_frame(pixels, self.cfg, self.state, partner, link_cut, abandon)
+
+        self.emit(FRAME, width, height, period, len(lines))
+        for line in lines:
             self.emit(*line)
-        self.emit(*stats.histogram(pixels))
-        for zone_sum, zone_max in stats.zone_stats(pixels, self.cfg):
+        self.emit(*counts)
+
+        # zone statistics from run_frame, which saves a second pass over a big frame
+        for zone_sum, zone_max in self.state.zones:
             self.emit(zone_sum & 0xFFFFFFFF, zone_sum >> 32, zone_max)
         if link_cut is not None:
-            self.pending_link = (link_cut, stats.histogram(pixels), partner)
-        self.state, _ = stats.run_frame(pixels, self.cfg, self.state, partner, link_cut, abandon)
+            self.pending_link = (link_cut, counts, partner)
 
     def link(self):
         cut, own, partner = self.pending_link
@@ -224,6 +233,37 @@ def test_blanking(rng):
     return s
 
 
+def bright_bin_line(rng, width):
+    """Three pixels in five in bin 40 (Y12 1,280 to 1,311), the rest anywhere."""
+    return [rng.randrange(1280, 1312) if rng.random() < 0.6 else rng.randrange(4096) for _ in range(width)]
+
+
+def test_big_frame(rng):
+    s = Script()
+    s.config(zone_width=240, zone_height=540)
+
+    # half of 8K, above 2^23 pixels in the frame and in bin 40
+    width, height, period = 3840, 4320, 3889
+    s.frame([bright_bin_line(rng, width) for _ in range(4)], period, height)
+
+    # a wrapped 23-bit count reads high
+    wrapped_mean = stats.frame_mean(s.state.zones, width * height % (1 << 23))
+    assert wrapped_mean > s.state.last_mean + 1000
+
+    s.blank(2 * period)
+    s.check_idle()
+    s.check_curve()
+    s.check_status()
+
+    # count restarts after the big frame
+    s.frame(uniform(rng, 64, 8), 96)
+    s.blank(2500)
+    s.check_idle()
+    s.check_curve()
+    s.check_status()
+    return s
+
+
 TESTS = {
     "streaks": test_streaks,
     "zones": test_zones,
@@ -231,6 +271,7 @@ TESTS = {
     "filter": test_filter,
     "linked": test_linked,
     "blanking": test_blanking,
+    "big_frame": test_big_frame,
 }
 
 

@@ -9,6 +9,7 @@ module stats_tb;
   localparam int OUTPUT_DEPTH = 78;
   localparam int PIPELINE_OFFSET = 8;
   localparam int TIMEOUT = 200000;
+  localparam longint WATCHDOG_CLOCKS = 5000000;
 
   typedef enum int {
     OP_CONFIG = 1,
@@ -164,6 +165,7 @@ module stats_tb;
   int          checks = 0;
   longint      cycle = 0;
   longint      last_pixel = 0;
+  longint      watchdog_limit = WATCHDOG_CLOCKS;
   string       vectors;
 
   always @(posedge clk) begin
@@ -242,6 +244,7 @@ module stats_tb;
     int     width;
     int     height;
     int     period;
+    int     script_lines;
     int     pixels [$];
     int     expected_hist [128];
     longint expected_sum [128];
@@ -251,7 +254,8 @@ module stats_tb;
     width = take();
     height = take();
     period = take();
-    for (int i = 0; i < width * height; i++) begin
+    script_lines = take();
+    for (int i = 0; i < width * script_lines; i++) begin
       pixels.push_back(take());
     end
     for (int b = 0; b < 128; b++) begin
@@ -263,6 +267,7 @@ module stats_tb;
       expected_max[z] = take();
     end
 
+    watchdog_limit = watchdog_limit + longint'(height) * period;
     sof_seen <= 1'b1;
     @(posedge clk);
     sof_seen <= 1'b0;
@@ -277,7 +282,7 @@ module stats_tb;
         luma_valid <= 1'b1;
         luma_sol <= x == 0;
         luma_sof <= x == 0 && line == 0;
-        luma <= 12'(pixels[line * width + x]);
+        luma <= 12'(pixels[(line % script_lines) * width + x]);
         @(posedge clk);
       end
       luma_valid <= 1'b0;
@@ -431,9 +436,11 @@ module stats_tb;
     $finish;
   end
 
-  initial begin
-    #5ms;
-    $fatal(1, "watchdog");
+  // Watchdog, moved out by every frame's length
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit) begin
+      $fatal(1, "watchdog at cycle %0d", cycle);
+    end
   end
 
 endmodule
