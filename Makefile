@@ -150,11 +150,12 @@ early: $(PLACE)
 
 # Continuous integration
 # Model and table checks, unit benches, the sign-off function groups, and the
-# flow through placement with its early sign-off and floorplan checks.
+# flow through placement with its early sign-off, floorplan and cell checks and
+# the scan flush's failure case.
 ci: model-check unit bench-fails route-markers-fails audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	$(MAKE) place
-	$(MAKE) check-floorplan audit early
+	$(MAKE) check-floorplan audit early scan-flush-fails
 
 model-check:
 	python3 model/gen_tables.py --check

@@ -80,7 +80,7 @@ sign-off command and the project's own scripts; it takes hours.
 | `make audit`, `audit-final` | banned cells and SLVT share of the placed or final netlist |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers |
 | `make clock-check` | insertion delay and skew of `pix_clk` at every corner |
-| `make scan-flush` | shift simulation through every scan chain |
+| `make scan-flush`, `scan-flush-fails` | shift simulation through every scan chain, and its failure case on a chain with one flop taken out |
 | `make reset-x`, `reset-x-gates` | four-state simulation, no control output unknown after reset |
 | `make model-check` | table package up to date, ΔE ITP over the dithered cube |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
