@@ -63,8 +63,8 @@ First round
      - high
      - SLVT clock buffers allowed and counted in the 28%, a trunk on M7 to the middle of
        the logic band, a budget per tree level, and no clock gates in the first pass.
-     - the project's insertion and skew script on the routed design at every corner.
-       Open, since the script comes with the clock tree stage, which has not run yet.
+     - the project's insertion and skew script on the routed design at every corner
+       (161.4 ps and 32.1 ps at SS in r10)
    * - 5
      - A ring reset during an open commit could load defaults or a mix into the active
        set, because the pixel side still sees the request for three clocks after the
@@ -110,8 +110,7 @@ First round
      - medium
      - The flow's constraints leave ``scan_en`` free, and only the sign-off mode
        constraints hold it.
-     - sign-off ``slack`` (hold in ``shift`` at the fast corner). Open until the first
-       routed run.
+     - sign-off ``slack`` (hold in ``shift`` at the fast corner), passed in r10
    * - 11
      - ``scan_out`` has no budget in ``func``, where the chain's last flip-flop still
        drives it, so 17 outputs are unconstrained.
@@ -133,8 +132,8 @@ First round
      - medium
      - The port registers are clocked within 40 ps of the mean arrival, at the same tree
        depth as the rest.
-     - sign-off ``clocks``, and the project's insertion and skew script. Open until the
-       clock tree stage has run and the script exists.
+     - sign-off ``clocks``, and the project's insertion and skew script, both passed in
+       r10
    * - 14
      - AO and OA cells with a three-input branch (AO333, OA331) are the banned AOI or OAI
        stage plus an inverter, and pass a filter on AOI and OAI names.
@@ -156,8 +155,8 @@ First round
      - medium
      - The channels are sized for the word registers and the hold buffers, and the SRAM
        clock pins hang on the register tree.
-     - sign-off ``slack`` (hold at the fast corner) and the global routing overflow in
-       the runs table. Open until the first routed run.
+     - sign-off ``slack`` (hold at the fast corner, +2.0 ps in r10) and the global
+       routing overflow in the runs table (0 from r05 on)
 
 Second round
 ============
