@@ -776,5 +776,6 @@ Open at this stage
   33.4 ps of skew at SS (run r06), against 350 and 80. On placement parasitics the same
   tree read 424 ps and 126 ps, so placement-stage clock figures are not used to judge
   the tree. The planned trunk on M7 is therefore not built.
-* Routed figures (setup, hold, power, IR drop, clock tree) are in the run records; the
-  sign-off run of r10 passed every check, with an empty pending list.
+* Routed figures (setup, hold, power, IR drop, clock tree) are in the run records. The
+  sign-off runs of r10 and of r12, a whole ``make signoff`` from a clean checkout,
+  passed every check, with an empty pending list.

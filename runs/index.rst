@@ -22,6 +22,7 @@ r08 release               ec9771b   GDS, sign-off run     +41.5      0.0        
 r09 clean checkout        a9af8a9   ECO, part sign-off    met        0.0        +0.6       0         7      n/a            64,495
 r10 sign-off pass         2957b59   GDS, SIGNOFF PASS     +41.5      0.0        +2.0       0         0      8,756.7        64,494
 r11 clean checkout        5826f23   GDS, sign-off cut     +41.5      0.0        +2.0       0         0      8,756.7        64,494
+r12 clean checkout        deaa5fc   GDS, SIGNOFF PASS     +41.5      0.0        +2.0       0         0      8,756.7        64,494
 ========================  ========  ====================  =========  =========  =========  ========  =====  =============  ======
 
 The records of the runs that decided something:
@@ -38,4 +39,5 @@ The records of the runs that decided something:
    r09_clean_checkout
    r10_signoff_pass
    r11_clean_checkout
+   r12_clean_checkout
    m01_mutants

@@ -16,36 +16,36 @@ their records are in `runs/`. The RTL is frozen at commit 0f47125.
 
 ## Status
 
-The design is **signed off**: run r10 ended with `SIGNOFF PASS itm: 28 passed` in both
-modes at every corner, and every own check of `make signoff` passed
-(runs/r10_signoff_pass.rst). r10 is r09's clean checkout carried on from the ECO stage at
-commit 2957b59, its earlier stages' files reused by content stamp; the record says how
-its clone was set back after a mid-run update. `signoff/pending` is empty. Open: no whole
-`make signoff` has yet run from a clean checkout of a commit with the router-marker check
-of commit 35107ef, and the known limitations below. The table gives the targets of the
-specification against the latest measured figure, with the run that made it.
+The design is **signed off**: run r12, a whole `make signoff` from a clean checkout of
+commit deaa5fc, ended with `SIGNOFF PASS itm: 28 passed` in both modes at every corner,
+and every own check of `make signoff` passed (runs/r12_clean_checkout.rst). It rebuilt
+the design first signed off in r10 (commit 2957b59), with the same figures, and is the
+first clean-checkout run with the router-marker check of commit 35107ef, which read an
+empty report. `signoff/pending` is empty. Open are the known limitations below. The table
+gives the targets of the specification against the measured figure, with the run that
+made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | sign-off `bench`, `test=workload`, r10 (2957b59) |
-| latency, input to output | at most 3,969 clocks | 3,942 | sign-off `bench`, `test=workload`, r10 (2957b59) |
-| ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14, r10 (2957b59) |
-| cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized, 64,494 placed | sign-off `size`, r10 (2957b59) |
-| setup, every mode and corner, 0.952 ns | slack at least 0 | +41.5 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r10 (2957b59) |
-| hold, every mode and corner | slack at least 0 | +2.0 ps at FF, +16.6 at TT, +25.5 at SS | sign-off `slack`, r10 (2957b59) |
-| clock-pin slew at TT | at most 60 ps | 55.27 ps on the worst pin | sign-off `clocks`, r10 (2957b59) |
-| electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical`, r10 (2957b59) |
-| routing rules, LVS | clean | pass, 0 router markers | sign-off `routing`, `lvs`, r10 (2957b59) |
-| DRC of the GDS | clean | pass | sign-off `drc`, r10 (2957b59) |
-| gate-level simulation, synthesized and routed netlists | every run passes | 16 of 16, from three random starts and all ones | sign-off `gatesim`, r10 (2957b59) |
-| power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power`, r10 (2957b59) |
-| insertion delay of `pix_clk` | at most 350 ps | 161.4 ps at SS, extracted | `make clock-check`, r10 (2957b59) |
-| clock skew of `pix_clk` | at most 80 ps | 32.1 ps at SS, extracted | `make clock-check`, r10 (2957b59) |
-| static IR drop | at most 3% per rail | 1.67% worst (estimate, macros at their budgets) | sign-off `ir`, r10 (2957b59) |
-| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (447 cells) in the routed netlist | `make audit-final`, r10 (2957b59) |
-| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.8% | `make check-floorplan`, r10 (2957b59) |
-| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r10 (2957b59) |
-| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates`, r10 (2957b59) |
+| pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | sign-off `bench`, `test=workload`, r12 (deaa5fc) |
+| latency, input to output | at most 3,969 clocks | 3,942 | sign-off `bench`, `test=workload`, r12 (deaa5fc) |
+| ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14, r12 (deaa5fc) |
+| cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized, 64,494 placed | sign-off `size`, r12 (deaa5fc) |
+| setup, every mode and corner, 0.952 ns | slack at least 0 | +41.5 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r12 (deaa5fc) |
+| hold, every mode and corner | slack at least 0 | +2.0 ps at FF, +16.6 at TT, +25.5 at SS | sign-off `slack`, r12 (deaa5fc) |
+| clock-pin slew at TT | at most 60 ps | 55.27 ps on the worst pin | sign-off `clocks`, r12 (deaa5fc) |
+| electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical`, r12 (deaa5fc) |
+| routing rules, LVS | clean | pass, 0 router markers | sign-off `routing`, `lvs`, r12 (deaa5fc) |
+| DRC of the GDS | clean | pass | sign-off `drc`, r12 (deaa5fc) |
+| gate-level simulation, synthesized and routed netlists | every run passes | 16 of 16, from three random starts and all ones | sign-off `gatesim`, r12 (deaa5fc) |
+| power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power`, r12 (deaa5fc) |
+| insertion delay of `pix_clk` | at most 350 ps | 161.4 ps at SS, extracted | `make clock-check`, r12 (deaa5fc) |
+| clock skew of `pix_clk` | at most 80 ps | 32.1 ps at SS, extracted | `make clock-check`, r12 (deaa5fc) |
+| static IR drop | at most 3% per rail | 1.67% worst (estimate, macros at their budgets) | sign-off `ir`, r12 (deaa5fc) |
+| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (447 cells) in the routed netlist | `make audit-final`, r12 (deaa5fc) |
+| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.8% | `make check-floorplan`, r12 (deaa5fc) |
+| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r12 (deaa5fc) |
+| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates`, r12 (deaa5fc) |
 
 ## Known limitations
 
@@ -54,11 +54,11 @@ specification against the latest measured figure, with the run that made it.
 * Mutants drawn with `--seed 2` reach 25 of 30, one under the bar; the default draw
   passes. The survivors are listed in runs/m01_mutants.rst.
 * No clock gates are used.
+* Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
+  (runs/r10_signoff_pass.rst), so the margin is small.
 * The histogram's read-and-write assertion can fire in an RTL simulation from a random
   start before the reset tree is loaded (seed 7); sign-off's RTL runs start from zeros
   (runs/r08_release.rst).
-* The router-marker check of the detailed-route and ECO stages (commit 35107ef) has run
-  only on its test cases, not in a whole `make signoff`.
 
 ## Building and testing
 
