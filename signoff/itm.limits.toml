@@ -63,3 +63,9 @@ min = 0.9874
 [[goal]]
 figure = "bench_max_latency_clocks"
 max = 3969
+
+# outline at RTL freeze: 2:1 at 53% starting utilization of the frozen
+# netlist's cells and the seven macros, 279.23 x 140.67 um with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 39300
