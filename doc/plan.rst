@@ -501,7 +501,16 @@ total                                             12,506
 At 53%, (8,500 + 12,506) / 0.53 = 39,634 um2 of core, and a 2:1 rectangle of that area
 is 281.5 x 140.8 um. The floorplan script rounds this to whole rows and sites, about
 282 x 141 um. The cell area is an estimate, so the first synthesis replaces it, and the
-outline is fixed at RTL freeze. Cells then fill only about 31% of the area left by the
+outline is fixed at RTL freeze.
+
+At the freeze, synthesis gives 7,759 um2 of cells, so (7,759 + 12,506) / 0.53 = 38,236 um2
+of core, and a 2:1 rectangle of that area is 276.5 x 138.3 um. Rounded up to whole rows
+and sites, the core is 513 rows by 5,131 sites, 277.074 x 138.510 um, and with the 1.08 um
+margin on each side the die is 279.234 x 140.670 um (39,280 um2). The floorplan script
+holds these numbers instead of deriving them again, so that a change of synthesis
+settings or an ECO netlist cannot move the die that the SoC floorplan is built around.
+``make check-floorplan`` holds the placed design to them and reports the utilization
+that the cells give inside them. Cells then fill only about 31% of the area left by the
 macros, so the placement density is set above that, to keep the datapath in a compact
 stream instead of spreading it over the die.
 

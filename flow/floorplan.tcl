@@ -9,8 +9,9 @@ set site_width 0.054
 set row_height 0.270
 
 # Outline
-# The core is a 2:1 rectangle at 53% utilization of the synthesized cells
-# and the macros.
+# The core is held at the outline of the frozen RTL, 513 rows by 5,131 sites,
+# so that a change of synthesis settings or an ECO netlist leaves the die
+# where the SoC floorplan has it. The cell area is only reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,10 +23,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
+set core_height [expr {513 * $row_height}]
+set core_width [expr {5131 * $site_width}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

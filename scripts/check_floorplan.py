@@ -11,8 +11,10 @@ from pathlib import Path
 
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
-ASPECT = 2.0
-ASPECT_TOLERANCE = 0.02
+# Outline of the frozen RTL, 513 rows by 5,131 sites inside a 1.08 um margin
+DIE_UM = (0.0, 0.0, 279.234, 140.670)
+CORE_UM = (1.080, 1.080, 278.154, 139.590)
+OUTLINE_TOLERANCE_UM = 0.0005
 FLUSH_UM = 0.1
 MINIMUM_CHANNEL_UM = 10.0
 CORNER_UM = 5.0
@@ -104,13 +106,23 @@ def main():
     core_left, core_bottom, core_right, core_top = figures["core_um"]
     checks = Checks()
 
-    # Outline and starting utilization
+    # Outline and utilization
+    die_ok = all(abs(value - fixed) <= OUTLINE_TOLERANCE_UM for value, fixed in zip(die, DIE_UM))
+    core_ok = all(abs(value - fixed) <= OUTLINE_TOLERANCE_UM for value, fixed in zip(figures["core_um"], CORE_UM))
+    checks.hold("outline", die_ok and core_ok,
+                f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {core_right - core_left:.3f} x "
+                f"{core_top - core_bottom:.3f} um (fixed {DIE_UM[2]:.3f} x {DIE_UM[3]:.3f} and "
+                f"{CORE_UM[2] - CORE_UM[0]:.3f} x {CORE_UM[3] - CORE_UM[1]:.3f})")
     utilization = figures["utilization"]
     checks.hold("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                 f"{100 * utilization:.1f}% at the start (target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
-    aspect = (core_right - core_left) / (core_top - core_bottom)
-    checks.hold("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-                f"core {core_right - core_left:.2f} x {core_top - core_bottom:.2f} um, {aspect:.3f}:1 east-west")
+    unsized = sorted({part["master"] for part in components.values() if part["master"] not in sizes})
+    placed_area = sum(sizes[part["master"]][0] * sizes[part["master"]][1]
+                      for part in components.values() if part["master"] in sizes)
+    core_area = (core_right - core_left) * (core_top - core_bottom)
+    checks.hold("placed utilization", not unsized,
+                f"{100 * placed_area / core_area:.1f}% of the core, {len(components)} instances with the macros"
+                + (f"; no size for {', '.join(unsized[:5])}" if unsized else ""))
 
     # Macro row
     macros = sorted((name for name, part in components.items() if part["master"] in {row[0] for row in MACRO_ROW}),
