@@ -1,0 +1,311 @@
+=====================
+ITM integration notes
+=====================
+
+The ITM block is one flat hard macro of 279.23 x 140.67 um with seven SRAM macros
+inside. Video comes in on the west edge and leaves on the east edge, one pixel per clock
+of ``pix_clk`` at 1.05 GHz. The register ring and the scan ports are on the south edge,
+and ``pix_clk`` enters on the west edge next to the southwest corner. Signals use M1 to
+M7. M8 and M9 carry only the block's own supply, and its M9 straps are the VDD and VSS
+pins. What the ports and registers do is specified in the interface specification, and
+the function behind them in the specification.
+
+Measured figures are from run r12, a whole ``make signoff`` from a clean checkout of
+commit deaa5fc that ended in SIGNOFF PASS. Every table that holds such figures names r12
+in its header, so that the release run can replace them.
+
+Outline and pins
+================
+
+The die is 279.234 x 140.670 um (39,280 um2), and the core lies 1.08 um inside it on
+every side. The macros stand in one row along the north edge of the core, and the
+logic fills the band south of them and the gaps between them, in data-flow order from
+west to east. The block has no pins on its north edge.
+
+The signal pins are 0.084 x 0.024 um rectangles on the die edge, M4 on the west and
+east edges and M5 on the south edge. The bits of a bus are interleaved as the pin placer
+left them, so the LEF abstract or the routed DEF gives each pin's own position. The
+table gives the ranges along each edge, measured from the southwest corner of the die.
+
+=====  =====  ==========================================  =======================
+edge   layer  ports                                       position in r12 (um)
+=====  =====  ==========================================  =======================
+west   M4     ``pix_clk``                                 y = 4.62
+west   M4     ``pix_rst_n``                               y = 4.86
+west   M4     ``vi_valid``, ``vi_sol``, ``vi_sof``,       y = 45.90 to 53.58
+              ``vi_r``, ``vi_g``, ``vi_b``
+east   M4     ``vo_valid``, ``vo_r``, ``vo_g``, ``vo_b``  y = 6.06 to 18.06
+east   M4     ``vo_sof``, ``vo_sol``                      y = 53.34 and 53.58
+south  M5     ``scan_en``, ``scan_in[16:0]``              x = 5.10 to 9.18
+south  M5     ``scan_out[16:0]``                          x = 23.82 to 139.50,
+                                                          spread
+south  M5     ``ring_in_*``, ``ring_out_*``,              x = 140.70 to 145.50
+              ``ring_rst_n``
+south  M5     ``ring_clk``                                x = 145.74
+top    M9     VDD, VSS                                    13 straps each, see
+                                                          Supply and IR drop
+=====  =====  ==========================================  =======================
+
+Clocks
+======
+
+``pix_clk`` enters on the west edge 4.62 um above the southwest corner. The stock clock
+tree builder grows its tree from that pin with SLVT buffers of drive 4 to 12 and no clock
+gates, and the ECO makes one leaf buffer LVT. The tree reaches 8,436 sinks, which are
+every register of the pixel domain and the clock pins of the seven SRAMs. ``ring_clk``
+enters on the south edge at x = 145.74 um and drives a small tree of its own. The two
+clocks are asynchronous to each other.
+
+The SoC's clock tree treats the ``pix_clk`` pin as a sink with the insertion delay
+below. The figures come from the project's clock script (``make clock-check``) on the
+extracted wires of r12, with a BUFx4 driving the pin and without derates.
+
+=======  ====================  ==================  ===============
+corner   earliest sink in r12  latest sink in r12  skew in r12
+=======  ====================  ==================  ===============
+SS       129.3 ps              161.4 ps            32.1 ps
+TT       99.3 ps               121.4 ps            22.2 ps
+FF       83.2 ps               99.7 ps             16.5 ps
+limit                          350 ps              80 ps
+=======  ====================  ==================  ===============
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The input budget of 380 ps on ``vi_*``, for example,
+is the time from that mean arrival to the data at the pin, and the minimum delay of 0
+means the data must not change before it. The SoC's registers that drive or capture
+block ports must therefore be balanced against the block's insertion delay above, not
+against the arrival of the edge at the ``pix_clk`` pin. Sign-off holds the registers on
+port paths within 47.6 ps (5% of the period) of the mean arrival at every corner, and
+measured 27.1 ps in r12.
+
+The budgets also assume that a BUFx4 (BUFx4_ASAP7_75t_L) drives every input and that
+every output drives 4 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold on
+``pix_clk``, and 300 ps and 8 ps on ``ring_clk``, with 5% on-chip variation on cells and
+wires and 10% on the SRAM arcs, whose views are typical only. The budgets themselves
+are given in the interface specification (Ports, Port timing) and set in the
+constraints of each mode and in the sign-off configuration.
+
+Resets
+======
+
+``pix_rst_n`` and ``ring_rst_n`` are active low and synchronous. The SoC delivers each
+already synchronized to its own clock, and each has its port's budget (``pix_rst_n``
+that of the video input). The synchronizers of the three clock-domain crossings have no
+reset, so at power-up both resets must be asserted together for at least 4 ring clocks
+(40 ns), with both clocks running. The testbench refuses a case with shorter power-up
+resets.
+
+After that, either reset may be asserted alone at any time:
+
+==============  ==============================================  ==========================================
+reset           effect                                          what the SoC does
+==============  ==============================================  ==========================================
+``pix_rst_n``   Output stops 3 clocks after the reset is        Sends the next frame's ``vi_sof`` at least
+                sampled, and the frame in progress is dropped.  1,024 clocks after the reset ends, since
+                The statistics are cleared, the default curve   earlier ones are ignored with their
+                is written and the last committed               frames.
+                configuration is reloaded from the ring side.
+                The ring keeps running.
+``ring_rst_n``  No byte is forwarded while it is held, so the   The host writes and commits the
+                SoC's ring is cut at this block. The ring       configuration that it wants again.
+                registers return to their defaults, and video
+                continues on the active configuration.
+==============  ==============================================  ==========================================
+
+The exact cycle rules are in the interface specification (Resets).
+
+Register ring
+=============
+
+The SoC chains the blocks that carry registers into a ring on ``ring_clk``. The host
+drives ``ring_in_*`` of the first block, each block's ``ring_out_*`` drives ``ring_in_*``
+of the next, and the last block's output returns to the host. A ring frame is four
+bytes. Every byte passes the ITM in exactly 3 ring clocks, through two input registers
+and an output register, so the link between two neighbours is a path from register to
+register on ``ring_clk``.
+
+Blocks are addressed by position. Byte 0 of a frame carries a 7-bit hop count, which
+every block decrements as it forwards the byte, and the block that receives a count of
+0 is the target. The hop count of a block is thus the number of blocks between the host
+and it. Where the two mappers are the first two blocks of the ring, they have hop counts
+0 and 1, and writing 0x0001 to CONTROL of the second mapper takes the bytes 0x01, 0x01,
+0x00 and 0x01. Both mappers are the same layout and need no strap pins. The host can find
+them by reading ID (address 0x00, value 0x17E1) at each hop count. A read returns after
+the frame has passed every block of the ring, each adding its own forwarding delay.
+
+Two mappers
+===========
+
+The SoC carries two mappers, used in one of two ways. In both, each mapper sees lines of
+W = 3,840 active pixels in a line period of T = 3,889 clocks, and its output latency is
+T + 53 = 3,942 clocks. Both mappers therefore emit a line together when their inputs
+start it together.
+
+8K60 in two halves
+------------------
+
+Each mapper takes one half of the 7,680-pixel lines, with all 4,320 lines of the frame.
+The two must build the same tone curve, or the picture shows a seam at column 3,840, so
+they run in linked mode. The host sets CONTROL.LINKED to 1 in both and commits, and then
+exchanges the histograms over the ring in every vertical blanking:
+
+1. In each mapper, read FRAME_COUNT and then STATUS until FRAME_COUNT has moved past the
+   last frame exchanged and STATUS.HIST_READY is 1.
+2. Read OWN_CUT of both mappers.
+3. For each of the 128 bins, write the bin to HIST_INDEX of each mapper, wait for
+   STATUS.ACCESS_BUSY to read 0, read HIST_OWN_HI and HIST_OWN_LO, and write each count
+   to HIST_PARTNER_HI and HIST_PARTNER_LO of the other mapper.
+4. Write LINK_GO to both mappers, with bit 0 the OR of the two OWN_CUT bits, so that byte
+   3 arrives at least 1,000 pixel clocks before the next ``vi_sof``.
+
+The interface specification (Linked mode) gives the order rules of each step. With two
+mappers and a ring kept busy, the exchange takes at least 5,648 ring clocks (56.5 us).
+At 60 frames a second a frame spans about 4,500 line periods, which leaves about 180
+lines of blanking after the 4,320 active ones, far above the linked minimum below. The
+columns on each side of the seam are filtered with their own column replicated, as at
+any frame edge.
+
+4K120
+-----
+
+Each mapper takes its own 4K120 input of 3,840 x 2,160 pixels, with CONTROL.LINKED at 0
+(the default), and no exchange is needed. At 120 frames a second a frame spans about
+2,250 line periods, which leaves about 90 lines of blanking.
+
+Blanking minimums
+=================
+
+The block does not stall the input, so the SoC must keep these minimums, from the
+interface specification (Video input, Linked mode and Resets):
+
+====================================  ============================================  ===================
+interval                              minimum                                       at W = 3,840,
+                                                                                    T = 3,889
+====================================  ============================================  ===================
+horizontal blanking                   16 clocks (T at least W + 16)                 49 clocks
+vertical blanking, from the last      max(2,000, 2T) clocks                         7,778 clocks
+valid pixel to the next ``vi_sof``                                                  (two lines)
+vertical blanking, linked mode        T - W + 300 clocks, plus the host's           about 61,000
+                                      exchange, plus 1,000 clocks                   clocks (16 lines)
+first ``vi_sof`` after a pixel reset  1,024 clocks after the first clock that       1,024 clocks
+                                      samples ``pix_rst_n`` high
+====================================  ============================================  ===================
+
+With less vertical blanking a frame is still output correctly, but the curve built from
+the frame before may be late, and STATUS.SHORT_BLANK (LINK_LATE in linked mode) is set.
+A ``vi_sof`` less than T + 65 clocks after the last valid pixel is ignored, and its whole
+frame is dropped.
+
+Power
+=====
+
+Sign-off's power check ran the testbench's sustained workload (``test=workload``, two
+frames of full-width lines, 53,026 ns) on the final netlist at the typical corner in
+the functional mode, with extracted wires. The activity comes from a simulation without
+cell delays, so glitch power is left out. Sign-off adds a budget to each SRAM's own
+Liberty power from the kit, 4 mW for each fakeram7_256x256 and 1.5 mW for each
+fakeregfile_128x64, fakeram_256x64 and fakeram7_256x32, which is 20.5 mW for the seven.
+The SRAM power rests on those figures alone, so sign-off marks the power and the IR drop
+as estimates.
+
+======================================  ============
+part                                    power in r12
+======================================  ============
+clock tree                              5.9 mW
+flip-flops                              14.1 mW
+other logic                             9.1 mW
+SRAMs by the kit's Liberty              23.6 mW
+SRAM budgets                            20.5 mW
+total (leakage 1.0 mW of it)            73.2 mW
+======================================  ============
+
+Supply and IR drop
+==================
+
+VDD and VSS are each 13 vertical M9 straps, 1.6 um wide, from y = 1.07 to 139.60 um at a
+pitch of 21.6 um. The VSS straps start at x = 4.28 um and the VDD straps at x = 6.28 um.
+The M8 layer carries the block's own horizontal straps (1.6 um wide, at the same pitch),
+which are not pins, so the SoC puts no wiring of its own on M8 or M9 over the block
+apart from its connection to the M9 straps.
+
+The static IR-drop budget of the block is 3% of the supply per rail, 21 mV at the
+typical 0.7 V, measured from its own M9 pins. The drop of the SoC's grid from its
+supply to those pins comes on top and is not part of this budget. Sign-off measured the
+drop at the power above, fed ideally at the 13 pin straps of each net:
+
+=====  ================  ==============================================  ======
+net    drop in r12       worst place                                     limit
+=====  ================  ==============================================  ======
+VDD    11.7 mV (1.67%)   histogram register file, at (5.26, 122.93) um   3%
+VSS    11.4 mV (1.63%)   histogram register file, at (5.26, 122.54) um   3%
+=====  ================  ==============================================  ======
+
+Scan
+====
+
+The flow inserts 17 scan chains: 16 on ``pix_clk`` and one on ``ring_clk``. No chain
+crosses a clock domain, and the SRAMs are not scanned.
+
+==========  ============  ============================================  ==================
+chains      clock         ports                                         length in r12
+==========  ============  ============================================  ==================
+0 to 15     ``pix_clk``   ``scan_in[15:0]``, ``scan_out[15:0]``         525 (chains 0, 5
+                                                                        and 10), 526
+16          ``ring_clk``  ``scan_in[16]``, ``scan_out[16]``             467
+==========  ============  ============================================  ==================
+
+That is 8,880 scan flip-flops. In the shift mode ``scan_en`` is 1 and both clocks run at
+100 MHz, with 5 ns budgets on the scan ports each way. In the functional mode
+``scan_en`` is 0, and ``scan_out`` toggles with the last register of each chain and
+carries no meaning. ``scan_en`` is a constant in both modes' constraints, so its changes
+are not timed and must settle before the clock edge that uses them. The block comes with
+no test patterns. Its chains are checked by a shift simulation through every chain of
+the routed netlist (``make scan-flush``), which passed in r12.
+
+Views
+=====
+
+``make handoff`` builds the views into ``build/handoff/``. The LEF abstract and the
+Liberty files are also committed under ``views/``.
+
+==============  ===================================================================
+view            content
+==============  ===================================================================
+GDS             the routed block
+LEF             outline, signal pins, the M9 straps as VDD and VSS pins, and
+                obstructions on M1 to M7
+Liberty         the functional mode at SS, TT and FF
+netlist         the final Verilog netlist without physical-only cells
+SPEF            the extracted wires at each corner
+constraints     the functional and the scan shift mode
+cell audit      the banned cells and the SLVT share of the routed netlist
+==============  ===================================================================
+
+The kit has no layout for its SRAM macros, so in r12's GDS the seven macros are empty
+cells named after them (fakeram7_256x256, fakeregfile_128x64, fakeram_256x64 and
+fakeram7_256x32). The LEF abstract obstructs M1 to M7 only, so the rule on M8 and M9 in
+Supply and IR drop is the SoC's to keep. In r12 the routed netlist held no banned cell,
+and 447 of its cells (0.7%) were SLVT.
+
+Known limitations
+=================
+
+* The histogram bins and zone words carry an 8-bit frame tag. If 256 or more frames pass
+  without a curve build (linked mode with the host's exchange stopped, or blanking short
+  enough to abandon every build), the tag wraps and the statistics and the next curve
+  are wrong. After such a pause the host must have every word cleared before it relies
+  on the statistics again, for example by a pixel reset. The fix, a scrub of a few
+  words in every horizontal blanking, is not built (design review, row 25).
+* Hold at the fast corner passes by 2.0 ps in r12, and only after the ECO has given one
+  clock leaf buffer its LVT twin, so the margin is small.
+* No clock gates are used, so the clock tree and registers draw power in every cycle.
+* The kit's SRAM views are typical only, and their power is a budget. Timing through the
+  SRAMs, the power and the IR drop are therefore estimates.
+* In an RTL simulation that starts from random register values, the histogram's
+  assertion that no bin is read and written in one clock can fire before the reset has
+  acted. Simulations that start from zeros, and gate-level simulations, do not meet it.
+* The mutants drawn with a second seed reach 25 of 30, one under the bar, while the
+  default draw passes.

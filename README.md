@@ -14,8 +14,9 @@ The routed block of r12, drawn from its GDS by `flow/image_routed.py` (`make rec
 the seven SRAM macros in grey along the north edge, the logic cells in sand and the
 signal wires in blue, with the supply straps and rails left out.
 
-The specification, the interface specification (ports, registers and protocols) and the
-review table, with the test or run that covers each finding, are in `doc/`. Runs and
+The specification, the interface specification (ports, registers and protocols), the
+review table, with the test or run that covers each finding, and the integration notes
+for the SoC (pins, clock, resets, power, scan and views) are in `doc/`. Runs and
 their records are in `runs/`. The RTL is frozen at commit 0f47125.
 
 ## Status
