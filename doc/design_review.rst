@@ -61,10 +61,13 @@ First round
        to the far corner takes about 310 ps, 322 ps with derate, and a clock gate under
        a leaf adds 40 to 56 ps, past 350 ps.
      - high
-     - SLVT clock buffers allowed and counted in the 28%, a trunk on M7 to the middle of
-       the logic band, a budget per tree level, and no clock gates in the first pass.
+     - SLVT clock buffers of drive 4 and more, counted in the 28%, and no clock gates.
+       The planned trunk on M7 was not built. The stock tree builder grows the tree from
+       the southwest corner, and each SRAM gets a leaf buffer of its own at the
+       registers' depth. On placement wires that tree read 424 ps (r05), but on the
+       routed, extracted design it meets both limits, so the trunk is not needed.
      - the project's insertion and skew script on the routed design at every corner
-       (161.4 ps and 32.1 ps at SS in r10)
+       (161.4 ps of insertion and 32.1 ps of skew at SS in r12, against 350 and 80)
    * - 5
      - A ring reset during an open commit could load defaults or a mix into the active
        set, because the pixel side still sees the request for three clocks after the
