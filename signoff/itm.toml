@@ -134,3 +134,38 @@ top = "itm_linked_tb"
 files = ["tb/itm_linked_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=linked_pair"]
+
+# Faults of the review's hazards
+[[fault]]
+name = "rgb_ring_256"
+patch = "tests/faults/rgb_ring_256.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "short_blank_ignored"
+patch = "tests/faults/short_blank_ignored.patch"
+fails = "bench:run/test=short_blank"
+
+[[fault]]
+name = "linked_own_counts"
+patch = "tests/faults/linked_own_counts.patch"
+fails = "bench:run/test=linked"
+
+[[fault]]
+name = "link_go_ignored"
+patch = "tests/faults/link_go_ignored.patch"
+fails = "bench:run/test=linked"
+
+# The table package is regenerated from the patched generator.
+[[fault]]
+name = "tables_truncated"
+patch = "tests/faults/tables_truncated.patch"
+build = "python3 model/gen_tables.py"
+command = "python3 model/delta_e.py"
+says = "FAIL"
+
+# Histogram same-bin forwarding
+[[fault]]
+name = "histogram_no_forwarding"
+patch = "tests/faults/histogram_no_forwarding.patch"
+fails = "bench:run/test=stats"
