@@ -13,7 +13,9 @@ first two rounds the last column names the test or run that covers each case, an
 third it names the section that carries the fix. Bench runs are those of the top-level
 testbench (``test=...``), unit benches are those of each area
 (``make -C tests/unit/<area>``), and sign-off checks are named as ``signoff`` names them.
-A cover marked open has no result yet, with the reason.
+A cover marked open has no result yet, with the reason. A planted fault named in a cover
+is a patch under ``tests/faults/`` that undoes the fix in a copy of the project, and the
+sign-off ``faults`` check requires the named run to fail on that copy.
 
 First round
 ===========
@@ -35,7 +37,9 @@ First round
      - The two RGB macros form one 512-word circular buffer whose read trails the write
        by one line, with 32 words of slack.
      - ``test=workload`` (full-width lines with a per-pixel RGB pattern, every output
-       pixel compared with the model), spatial unit bench (full-width case)
+       pixel compared with the model), spatial unit bench (full-width case).
+       ``test=workload`` fails on the planted fault ``rgb_ring_256``, a ring of 256
+       words.
    * - 2
      - A minimum vertical blanking given in lines is too short for short lines. With
        64-pixel lines and two blank lines there are 276 clocks between output frames for
@@ -45,7 +49,8 @@ First round
        statistics have drained. Less blanking keeps the curve, or finishes a rewrite
        already started, and sets SHORT_BLANK.
      - ``test=frames`` (at the minimum), ``test=short_blank`` (200 clocks, SHORT_BLANK
-       set and cleared, the old curve kept), stats unit bench (blanking case)
+       set and cleared, the old curve kept), stats unit bench (blanking case).
+       ``test=short_blank`` fails on the planted fault ``short_blank_ignored``.
    * - 3
      - Two mappers on the halves of one 8K frame build different curves, so the same
        code gets different gains on either side of column 3,840, and a scene cut in one
@@ -55,7 +60,8 @@ First round
        over the ring in blanking, and both generators build from the same counts. The
        seam column replication is stated.
      - the two-mapper linked-mode testbench (two instances fed the two halves, curves
-       compared word for word), ``test=linked``
+       compared word for word), ``test=linked``. ``test=linked`` fails on the planted
+       fault ``linked_own_counts``.
    * - 4
      - The clock insertion delay has no room from the southwest corner. An ideal LVT tree
        to the far corner takes about 310 ps, 322 ps with derate, and a clock gate under
@@ -181,7 +187,8 @@ Second round
        clocks at full width as corrected by row 27.
      - ``test=linked`` (every bin exchanged, a subset, a frame without LINK_GO, accesses
        outside the wait), the two-mapper linked-mode testbench, stats unit bench
-       (linked case)
+       (linked case). ``test=linked`` fails on the planted fault
+       ``link_go_ignored``.
    * - 18
      - Plain 16-bit linear light cannot meet ΔE ITP 1.0 near black. Code 4 rounds to 0
        and code 8 to 1 LSB, which gives a ΔE ITP above 2 after PQ.
@@ -192,7 +199,9 @@ Second round
        worst at L = 14.
      - the ΔE check of the model (``python3 model/delta_e.py``), seen to fail with
        ``--truncate-tables 4`` (1.22), arith unit benches, and every bench run against
-       the bit-exact model
+       the bit-exact model. The ΔE check fails on the planted fault
+       ``tables_truncated``, which truncates the tables in the generator and the
+       package alike.
    * - 19
      - A pixel reset followed by a reload from the shadows would activate writes that
        were never committed.
