@@ -61,9 +61,12 @@ made it.
 * No clock gates are used.
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
   (runs/r10_signoff_pass.rst), so the margin is small.
-* The histogram's read-and-write assertion can fire in an RTL simulation from a random
-  start before the reset tree is loaded (seed 7); sign-off's RTL runs start from zeros
-  (runs/r08_release.rst).
+* The histogram's read-and-write assertion, enabled by a reset that is itself a register,
+  can fire in an RTL simulation from a random start before the reset has acted (seeds 7
+  and 15 of 24); sign-off's RTL runs start from zeros. A form qualified by the first
+  reset passed every random start and still caught a copy without same-bin forwarding,
+  but it changes the synthesized netlist, so it waits for the next netlist change
+  (runs/a01_histogram_assertion.rst). The RGB line buffer's assertion has the same form.
 
 ## Building and testing
 
