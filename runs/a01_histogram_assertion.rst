@@ -15,7 +15,7 @@ set when ``rst_n`` is seen low, so that the check starts after the first reset.
 ====================================================  ===================  =====================
 run                                                   RTL as frozen        qualified assertion
 ====================================================  ===================  =====================
-bench from zeros, 12 runs                             12 pass              12 pass
+sign-off ``bench`` check from zeros                   12 of 12 items pass  12 of 12 items pass
 random starts, seeds 1 to 24, 8 runs each             seeds 7 and 15 fail  192 of 192 pass
                                                       all 8 at time 0
 copy without same-bin forwarding, 8 runs              n/a                  fires in all 8
