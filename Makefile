@@ -113,6 +113,35 @@ $(GDS): $(STAMPS)/gds
 	@mkdir -p $(LOGS)
 	bash flow/stream.sh 2>&1 | tee $(LOGS)/6_stream.log
 
+# Hand-off views
+# GDS, abstract, timing models, netlist, parasitics, constraints and cell
+# audit of the final database, for chip integration
+.PHONY: handoff
+HANDOFF := build/handoff
+HANDOFF_SUMS := $(HANDOFF)/SHA256SUMS
+HANDOFF_OPENROAD := openroad -no_splash -exit -threads 4
+define handoff_session
+	$(2) $(HANDOFF_OPENROAD) $(1) > $(HANDOFF)/logs/$(3).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/$(3).log; exit 1; }
+	@! grep -E "STA-[0-9]+\] .*(not found|matches no)" $(HANDOFF)/logs/$(3).log
+	@grep "^handoff:" $(HANDOFF)/logs/$(3).log || true
+endef
+
+handoff: $(HANDOFF_SUMS)
+$(eval $(call stamp,handoff,flow/handoff_abstract.tcl flow/handoff_model.tcl flow/eco_extract.tcl constraints/itm_func.sdc constraints/itm_shift.sdc scripts/cell_audit.py scripts/make_libs.py $(FINAL) $(GDS) $(LIBS)))
+$(HANDOFF_SUMS): $(STAMPS)/handoff
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
+	$(call handoff_session,flow/handoff_abstract.tcl,HANDOFF_DIR=$(HANDOFF),abstract)
+	$(call handoff_session,flow/eco_extract.tcl,ECO_DATABASE=$(FINAL) ECO_SPEF=$(HANDOFF)/itm_SS.spef,extract)
+	ln $(HANDOFF)/itm_SS.spef $(HANDOFF)/itm_TT.spef
+	ln $(HANDOFF)/itm_SS.spef $(HANDOFF)/itm_FF.spef
+	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS,model_SS)
+	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=TT,model_TT)
+	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF,model_FF)
+	cp $(GDS) $(HANDOFF)/itm.gds
+	cp constraints/itm_func.sdc constraints/itm_shift.sdc $(HANDOFF)/
+	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(HANDOFF)/itm.v | tee $(HANDOFF)/itm_cell_audit.txt | tail -n 1
+	cd $(HANDOFF) && sha256sum itm.* itm_* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
 # Clock tree figures on the routed design at every corner
 clock-check: $(FINAL) $(LIBS)
 	python3 scripts/clock_tree_check.py $(FINAL) --log $(BUILD_DIR)/reports/clock_tree
@@ -185,7 +214,7 @@ unit:
 # target fails at the end if any did.
 SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check
 
-signoff: $(GDS) $(LIBS)
+signoff: $(GDS) $(LIBS) handoff
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -134,3 +134,20 @@ top = "itm_linked_tb"
 files = ["tb/itm_linked_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=linked_pair"]
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/itm.lef"
+built = "build/handoff/itm.lef"
+
+[[rebuilt]]
+committed = "views/itm_SS.lib"
+built = "build/handoff/itm_SS.lib"
+
+[[rebuilt]]
+committed = "views/itm_TT.lib"
+built = "build/handoff/itm_TT.lib"
+
+[[rebuilt]]
+committed = "views/itm_FF.lib"
+built = "build/handoff/itm_FF.lib"
