@@ -116,7 +116,7 @@ $(GDS): $(STAMPS)/gds
 # Hand-off views
 # GDS, abstract, timing models, netlist, parasitics, constraints and cell
 # audit of the final database, for chip integration
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-fails
 HANDOFF := build/handoff
 HANDOFF_SUMS := $(HANDOFF)/SHA256SUMS
 HANDOFF_OPENROAD := openroad -no_splash -exit -threads 4
@@ -141,6 +141,26 @@ $(HANDOFF_SUMS): $(STAMPS)/handoff
 	cp constraints/itm_func.sdc constraints/itm_shift.sdc $(HANDOFF)/
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(HANDOFF)/itm.v | tee $(HANDOFF)/itm_cell_audit.txt | tail -n 1
 	cd $(HANDOFF) && sha256sum itm.* itm_* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+# Timing models and abstract against the routed block at every corner
+handoff-check: $(HANDOFF_SUMS) $(LIBS)
+	python3 scripts/handoff_check.py --views $(HANDOFF)
+
+# Copies of the views with one setup arc moved by 2 ps and one pin moved by
+# a track must fail.
+HANDOFF_BAD := $(HANDOFF)/check_fails
+handoff-check-fails: $(HANDOFF_SUMS) $(LIBS)
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF)/itm_*.lib $(HANDOFF_BAD)/
+	python3 tests/edit_liberty_arc.py $(HANDOFF_BAD)/itm_TT.lib "vi_g[3]" setup_rising rise_constraint 2.0
+	awk '/^  PIN pix_clk$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$3 += 0.048; $$5 += 0.048; moved = 1 } { print }' \
+		$(HANDOFF)/itm.lef > $(HANDOFF_BAD)/itm.lef
+	@if python3 scripts/handoff_check.py --views $(HANDOFF) --models $(HANDOFF_BAD) --corners TT \
+		--work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/check.log; then \
+		cat $(HANDOFF_BAD)/check.log; echo "handoff_check passed a model with an edited arc"; exit 1; fi
+	grep -F 'FAIL TT vi_g[3] setup rise' $(HANDOFF_BAD)/check.log
+	grep -F 'FAIL LEF pin pix_clk' $(HANDOFF_BAD)/check.log
+	@echo "handoff_check failed on the edited arc and pin, as it must"
 
 # Clock tree figures on the routed design at every corner
 clock-check: $(FINAL) $(LIBS)
@@ -212,7 +232,7 @@ unit:
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. Each step runs even when an earlier one fails, and the
 # target fails at the end if any did.
-SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check
+SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check handoff-check handoff-check-fails
 
 signoff: $(GDS) $(LIBS) handoff
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
