@@ -710,6 +710,8 @@ eco            extraction of the routed wires; clock-pin slew at TT and hold at 
                incremental reroute of the nets that changed (again with the wires of a pin's
                net destroyed when the router stops on DRT-1231); with no miss nothing changes
 final, gds     final database, netlist, DEF and constraints; GDS with the platform's layer map
+handoff        views for chip integration from the final database: abstract LEF, timing models
+               at SS, TT and FF, netlist, SPEF, constraints and cell audit (integration notes)
 =============  ==================================================================================
 
 A wider hold margin in the early stages did not pay. At 25 ps in the tree stage, nearly

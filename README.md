@@ -69,8 +69,10 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the tables and ΔE ITP, runs the unit benches, the failure cases of the
 project's own checks, `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
 and the flow through placement with `signoff run --early` and the floorplan and cell
-checks. `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
-sign-off command and the project's own scripts; it takes hours.
+checks. `make signoff` rebuilds every stage from a clean checkout to GDS, builds the
+hand-off views, and runs the sign-off command and the project's own scripts; it takes
+hours. The abstract and the timing models are committed in `views/`, and the integration
+notes in `doc/` describe every view.
 
 | target | what it does |
 |---|---|
@@ -83,6 +85,8 @@ sign-off command and the project's own scripts; it takes hours.
 | `make scan-flush`, `scan-flush-fails` | shift simulation through every scan chain, and its failure case on a chain with one flop taken out |
 | `make reset-x`, `reset-x-gates` | four-state simulation, no control output unknown after reset |
 | `make model-check` | table package up to date, ΔE ITP over the dithered cube |
+| `make handoff` | hand-off views of the final database in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and cell audit |
+| `make handoff-check`, `handoff-check-fails` | timing models and LEF pins against the routed block at every corner, and the failure case on an edited arc and pin |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
 
 Stages are redone when the content of their inputs changes. Build products go to
