@@ -57,17 +57,26 @@ enters on the south edge at x = 145.74 um and drives a small tree of its own. Th
 clocks are asynchronous to each other.
 
 The SoC's clock tree treats the ``pix_clk`` pin as a sink with the insertion delay
-below. The figures come from the project's clock script (``make clock-check``) on the
-extracted wires of r12, with a BUFx4 driving the pin and without derates.
+below. The Liberty models carry it as their minimum and maximum clock-tree paths, taken
+with a sharp edge at the pin. The project's clock script (``make clock-check``) times the
+same tree with a BUFx4 driving the pin, which adds about 20 ps, and sign-off's
+``timing`` check gives the mean arrival at the registers, with its derates, from which
+the port budgets count. All are on the extracted wires of r12. The figures are for the
+rising edge.
 
-=======  ====================  ==================  ===============
-corner   earliest sink in r12  latest sink in r12  skew in r12
-=======  ====================  ==================  ===============
-SS       129.3 ps              161.4 ps            32.1 ps
-TT       99.3 ps               121.4 ps            22.2 ps
-FF       83.2 ps               99.7 ps             16.5 ps
-limit                          350 ps              80 ps
-=======  ====================  ==================  ===============
+=======  ===================  ====================  ===========  ================
+corner   model, r12           clock script, r12     skew, r12    mean arrival,
+                                                                 r12 sign-off
+=======  ===================  ====================  ===========  ================
+SS       180.5 to 252.7 ps    207.3 to 271.6 ps     64.3 ps      220.4 ps
+TT       146.4 to 208.0 ps    163.8 to 218.9 ps     55.1 ps      175.4 ps
+FF       128.6 to 189.1 ps    141.2 to 196.4 ps     55.2 ps      152.1 ps
+limit                         latest 350 ps         80 ps
+=======  ===================  ====================  ===========  ================
+
+The clock script's figures include the SRAM clock pins. Before its correction it timed the
+tree without the wire parasitics that it had extracted, and gave 161.4 ps and 32.1 ps at
+SS for the same database (run record *c01*).
 
 Port timing
 -----------
@@ -76,8 +85,8 @@ Every port budget counts from the mean arrival of the port's clock at the block'
 registers, not from the clock pin. The input budget of 380 ps on ``vi_*``, for example,
 is the time from that mean arrival to the data at the pin, and the minimum delay of 0
 means the data must not change before it. The SoC's registers that drive or capture
-block ports must therefore be balanced against the block's insertion delay above, not
-against the arrival of the edge at the ``pix_clk`` pin. Sign-off holds the registers on
+block ports must therefore be balanced against the mean arrival above, not against the
+arrival of the edge at the ``pix_clk`` pin. Sign-off holds the registers on
 port paths within 47.6 ps (5% of the period) of the mean arrival at every corner, and
 measured 27.1 ps in r12.
 
@@ -268,27 +277,103 @@ the routed netlist (``make scan-flush``), which passed in r12.
 Views
 =====
 
-``make handoff`` builds the views into ``build/handoff/``. The LEF abstract and the
-Liberty files are also committed under ``views/``.
+========================  ====================================================================
+file                      content
+========================  ====================================================================
+``itm.gds``               the streamed final layout, as signed off
+``itm.lef``               abstract: outline, signal pins as routed, VDD and VSS on the M9
+                          straps, obstructions on M1 to M8
+``itm_SS.lib``            timing model of the functional mode at SS (0.63 V, 100 C), with
+                          the area of the die
+``itm_TT.lib``            the same at TT (0.7 V, 25 C)
+``itm_FF.lib``            the same at FF (0.77 V, 0 C)
+``itm.v``                 the routed netlist without taps, fillers and decaps
+``itm_SS.spef``           extracted parasitics of the routed wires, also as ``itm_TT.spef``
+                          and ``itm_FF.spef``
+``itm_func.sdc``          the functional constraints as signed off
+``itm_shift.sdc``         the scan shift constraints as signed off
+``itm_cell_audit.txt``    cell audit of ``itm.v`` against the yield-approved list
+``SHA256SUMS``            checksums of the files above
+========================  ====================================================================
 
-==============  ===================================================================
-view            content
-==============  ===================================================================
-GDS             the routed block
-LEF             outline, signal pins, the M9 straps as VDD and VSS pins, and
-                obstructions on M1 to M7
-Liberty         the functional mode at SS, TT and FF
-netlist         the final Verilog netlist without physical-only cells
-SPEF            the extracted wires at each corner
-constraints     the functional and the scan shift mode
-cell audit      the banned cells and the SLVT share of the routed netlist
-==============  ===================================================================
+The sessions that write them are ``flow/handoff_abstract.tcl`` (LEF and netlist),
+``flow/eco_extract.tcl`` (parasitics, as in the ECO stage) and ``flow/handoff_model.tcl``
+(one timing model a session). Their logs are in ``build/handoff/logs/``.
 
-The kit has no layout for its SRAM macros, so in r12's GDS the seven macros are empty
-cells named after them (fakeram7_256x256, fakeregfile_128x64, fakeram_256x64 and
-fakeram7_256x32). The LEF abstract obstructs M1 to M7 only, so the rule on M8 and M9 in
-Supply and IR drop is the SoC's to keep. In r12 the routed netlist held no banned cell,
-and 447 of its cells (0.7%) were SLVT.
+Abstract
+========
+
+OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives the pins and one
+obstruction rectangle over the occupied area of each layer. The script keeps the
+rectangles of the routing layers M1 to M8 and drops those of the implant layers and of
+M9, where the supply pins are. M8 stays obstructed because it holds the block's
+horizontal mesh. The obstructions cover the signal pins on M4 and M5, and OpenROAD's
+router still finds an access point on every one of them from outside the block (run
+record *h01*). Notches around the pins, which we tried first, left ``pix_clk`` without
+one.
+
+Timing models
+=============
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session that has only that
+corner's libraries, the final database and its parasitics. With several corners loaded,
+every view would get the slow clock-to-output. The model holds, for each input, a setup
+and a hold value against the rising edge of its clock, for each output a clock-to-output
+table over the load, and for each clock the minimum and maximum insertion delay.
+
+The models are written from constraints derived from ``itm_func.sdc`` at run time
+(``build/handoff/work/itm_func_model.sdc``):
+
+* The clock ports have no driving cell. ``write_timing_model`` would count its delay into
+  every arc, which moves every setup, hold and clock-to-output value by about 18 ps at SS.
+* Port delays and output loads are removed, since the model is made without them. A load
+  that is read together with the parasitics stays in the delays even after the tool takes
+  it away, and every clock-to-output would then count it twice (11 ps on ``vo_r[0]`` at
+  SS).
+
+The data inputs keep the BUFx4 driving cell of the constraints, so the setup and hold
+values include its load-dependent delay into the pin's own capacitance, about 1.5 ps at
+SS. The models hold no derate and no uncertainty, which the SoC applies itself. The clock
+arrives at the model's clock pin with a sharp edge. Only the functional mode has a model.
+Its ``scan_in`` and ``scan_out`` arcs are those of the functional constraints, so scan
+shift at the SoC is timed with ``itm_shift.sdc`` on the netlist and parasitics.
+
+The model's area is that of the die (39,279.847 um2), not the sum of the cell areas that
+the tool writes.
+
+Parasitics and constraints
+==========================
+
+The kit has one set of extraction rules, so sign-off and the ECO stage extract once and
+time every corner on the same SPEF. The three hand-off SPEF files are the same
+extraction under the three corner names.
+
+Both constraint files source the sign-off command's port budget helper
+(``/opt/signoff/sdc.tcl``), which places each port budget at the mean clock arrival of the
+block's registers. An environment without it must replace ``at_mean_arrival`` by the
+arrival that the helper reports.
+
+Check of the views
+==================
+
+Sign-off does not judge the block's Liberty against its layout, so ``make handoff-check``
+(``scripts/handoff_check.py``, in ``make signoff``) does. At each corner it times the final
+database with that corner's SPEF and the model constraints with the loads kept, and
+compares with the model:
+
+* the setup and hold values of every ``vi_*``, ``pix_rst_n``, ``ring_in_*`` and
+  ``ring_rst_n`` input, rise and fall, from the worst path of each edge with the input
+  delay at 0,
+* the clock-to-output of every ``vo_*`` and ``ring_out_*`` output, rise and fall, read from
+  the model's table at the pin's capacitance plus the 4 fF of the constraints,
+* every LEF pin against the routed block's pin (name, layer and rectangle), the supply
+  pins against the M9 straps, and the LEF size against the die.
+
+Both sides leave out derates and uncertainty. A difference over 1 ps fails, and so does
+an arc or a pin that is missing or cannot be parsed. ``make handoff-check-fails`` edits a
+copy of the TT model (one setup value moved by 2 ps) and of the LEF (``pix_clk`` moved by
+one track) and expects the check to fail on both. The figures of the check on the
+database of run r12 are in the run record *h01: hand-off views of r12*.
 
 Known limitations
 =================

@@ -42,3 +42,4 @@ The records of the runs that decided something:
    r12_clean_checkout
    m01_mutants
    a01_histogram_assertion
+   h01_handoff

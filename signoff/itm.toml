@@ -169,3 +169,20 @@ says = "FAIL"
 name = "histogram_no_forwarding"
 patch = "tests/faults/histogram_no_forwarding.patch"
 fails = "bench:run/test=stats"
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/itm.lef"
+built = "build/handoff/itm.lef"
+
+[[rebuilt]]
+committed = "views/itm_SS.lib"
+built = "build/handoff/itm_SS.lib"
+
+[[rebuilt]]
+committed = "views/itm_TT.lib"
+built = "build/handoff/itm_TT.lib"
+
+[[rebuilt]]
+committed = "views/itm_FF.lib"
+built = "build/handoff/itm_FF.lib"
