@@ -43,3 +43,4 @@ The records of the runs that decided something:
    m01_mutants
    a01_histogram_assertion
    h01_handoff
+   c01_clock_check

@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
@@ -29,11 +30,13 @@ def main():
     failed = False
     rows = []
     for corner in CORNERS:
-        environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DATABASE=args.database,
-                           CLOCK_SDC=args.sdc, LIB_DIR=args.libs, CLOCK_PARASITICS=args.parasitics)
-        run = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "4",
-                              os.path.join(os.path.dirname(__file__), "clock_tree_check.tcl")],
-                             env=environment, capture_output=True, text=True)
+        with tempfile.TemporaryDirectory() as work:
+            environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DATABASE=args.database,
+                               CLOCK_SDC=args.sdc, LIB_DIR=args.libs, CLOCK_PARASITICS=args.parasitics,
+                               CLOCK_WORK=work)
+            run = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "4",
+                                  os.path.join(os.path.dirname(__file__), "clock_tree_check.tcl")],
+                                 env=environment, capture_output=True, text=True)
         if args.log:
             with open(f"{args.log}.{corner}", "w") as handle:
                 handle.write(run.stdout + run.stderr)

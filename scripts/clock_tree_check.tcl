@@ -17,8 +17,13 @@ set_propagated_clock [all_clocks]
 
 # Routed wires are extracted; an unrouted database gets placement estimates.
 source $platform/setRC.tcl
+# The timer sees extracted wires only through a SPEF read back, so the
+# extraction is written out and read again.
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join $::env(CLOCK_WORK) clock_tree_$corner.spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
