@@ -37,7 +37,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: bench-fails route-markers-fails records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: bench-fails route-markers-fails records records-fails grt signoff signoff-run signoff-record audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -241,8 +241,14 @@ signoff: $(GDS) $(LIBS) handoff
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# The release bars: nothing open, the main bench alone for coverage and
+# mutants, and the figures held to runs/signoff.csv, which a run of its own
+# writes (signoff-record).
 signoff-run: $(GDS)
-	signoff run signoff/itm.toml -j 8 --record
+	signoff run signoff/itm.toml -j 8 --release
+
+signoff-record: $(GDS)
+	signoff run signoff/itm.toml -j 8 --record --out build/signoff/record
 
 audit-final: $(FINAL) $(LIBS)
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(BUILD_DIR)/6_final.v
