@@ -73,7 +73,7 @@ $(PDN): $(STAMPS)/pdn
 	$(call openroad_stage,flow/pdn.tcl,2_pdn)
 
 place: $(PLACE)
-$(eval $(call stamp,place,flow/place.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/lib.tcl constraints/itm_flow.sdc $(PDN)))
+$(eval $(call stamp,place,flow/place.tcl flow/place_global.tcl flow/supply_check.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/lib.tcl constraints/itm_flow.sdc $(PDN)))
 $(PLACE): $(STAMPS)/place
 	$(call openroad_stage,flow/place.tcl,3_place)
 $(BUILD_DIR)/3_place.v $(BUILD_DIR)/3_place.def: $(PLACE)
