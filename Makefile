@@ -18,12 +18,20 @@ SYNTH := $(BUILD_DIR)/1_synth.v
 FLOORPLAN := $(BUILD_DIR)/2_floorplan.odb
 PDN := $(BUILD_DIR)/2_pdn.odb
 PLACE := $(BUILD_DIR)/3_place.odb
+GLOBAL_DIR := $(BUILD_DIR)/global
+GLOBAL := $(GLOBAL_DIR)/3_global.odb
 CTS := $(BUILD_DIR)/4_cts.odb
 GRT := $(BUILD_DIR)/5_1_grt.odb
 ROUTE := $(BUILD_DIR)/5_route.odb
 ECO := $(BUILD_DIR)/5_3_eco.odb
 FINAL := $(BUILD_DIR)/6_final.odb
 GDS := $(BUILD_DIR)/6_final.gds
+
+# Checks before the clock tree judge the placed database, or CI's global
+# placement when PLACED names it.
+PLACED ?= $(PLACE)
+PLACED_DEF = $(PLACED:.odb=.def)
+PLACED_NETLIST = $(PLACED:.odb=.v)
 
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when
@@ -37,7 +45,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: bench-fails route-markers-fails records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: global ci-flow ci-checks ci-function bench-fails route-markers-fails records records-fails grt signoff signoff-run audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -77,6 +85,14 @@ $(eval $(call stamp,place,flow/place.tcl flow/place_global.tcl flow/supply_check
 $(PLACE): $(STAMPS)/place
 	$(call openroad_stage,flow/place.tcl,3_place)
 $(BUILD_DIR)/3_place.v $(BUILD_DIR)/3_place.def: $(PLACE)
+
+# CI's placement stops after global placement and the scan chains, and keeps
+# its files under global/, apart from the placement stage's.
+global: $(GLOBAL)
+$(eval $(call stamp,global,flow/ci_global.tcl flow/place_global.tcl flow/supply_check.tcl flow/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/lib.tcl constraints/itm_flow.sdc $(PDN)))
+$(GLOBAL): $(STAMPS)/global
+	$(call openroad_stage,flow/ci_global.tcl,3_global)
+$(GLOBAL_DIR)/3_global.v $(GLOBAL_DIR)/3_global.def: $(GLOBAL)
 
 cts: $(CTS)
 $(eval $(call stamp,cts,flow/cts.tcl flow/lib.tcl constraints/itm_flow.sdc $(PLACE)))
@@ -118,13 +134,13 @@ clock-check: $(FINAL) $(LIBS)
 	python3 scripts/clock_tree_check.py $(FINAL) --log $(BUILD_DIR)/reports/clock_tree
 
 # The placed database has no tree yet, so the check must fail on it.
-clock-check-fails: $(PLACE) $(LIBS)
-	@if python3 scripts/clock_tree_check.py $(PLACE) --parasitics estimate; then \
+clock-check-fails: $(PLACED) $(LIBS)
+	@if python3 scripts/clock_tree_check.py $(PLACED) --parasitics estimate; then \
 		echo "clock_tree_check passed a design without a clock tree"; exit 1; \
 	else echo "clock_tree_check failed on the placed design, as it must"; fi
 
 # Checks
-AUDIT_NETLIST ?= $(BUILD_DIR)/3_place.v
+AUDIT_NETLIST ?= $(PLACED_NETLIST)
 audit: $(AUDIT_NETLIST) $(LIBS)
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(AUDIT_NETLIST)
 
@@ -137,25 +153,55 @@ audit-fails: $(LIBS)
 		else echo "cell_audit failed on $$netlist, as it must"; fi; \
 	done
 
-check-floorplan: $(PLACE)
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --report $(BUILD_DIR)/reports/floorplan.json
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --report $(BUILD_DIR)/reports/floorplan.json
 
 check-floorplan-fails:
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --report tests/cases/floorplan_bad.json; then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed on tests/cases/floorplan_bad.def, as it must"; fi
 
-early: $(PLACE)
-	signoff run signoff/itm.toml --early $(PLACE)
+early: $(PLACED)
+	signoff run signoff/itm.toml --early $(PLACED) -j 3
 
 # Continuous integration
-# Model and table checks, unit benches, the sign-off function groups, and the
-# flow through placement with its early sign-off, floorplan and cell checks and
-# the scan flush's failure case.
-ci: model-check unit bench-fails route-markers-fails audit-fails check-floorplan-fails clock-check-fails records-fails reset-x reset-x-fails
-	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-	$(MAKE) place
-	$(MAKE) check-floorplan audit early scan-flush-fails
+# Two lanes run side by side on at most four threads each: the flow up to
+# global placement, and the sign-off function groups followed by the quick
+# checks. The checks on the flow's database come last, on up to eight threads,
+# when the other lane has normally ended. Each lane's output is printed in one
+# piece when it ends, and make ci fails when either lane failed.
+CI_THREADS := 4
+CI_LOGS := build/ci
+CI_PLACED := PLACED=$(GLOBAL) SCAN_NETLIST=$(GLOBAL_DIR)/3_global.v SCAN_CHAINS=$(GLOBAL_DIR)/reports/scan_chains.txt
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@declare -A lanes; failed=""; \
+	for lane in ci-flow ci-checks; do \
+		$(MAKE) --no-print-directory --keep-going $$lane > $(CI_LOGS)/$$lane.log 2>&1 & lanes[$$!]=$$lane; \
+	done; \
+	while [ $${#lanes[@]} -gt 0 ]; do \
+		status=0; wait -n -p finished || status=$$?; \
+		lane=$${lanes[$$finished]}; unset "lanes[$$finished]"; \
+		cat $(CI_LOGS)/$$lane.log; \
+		if [ $$status != 0 ]; then failed="$$failed $$lane"; fi; \
+		echo "make ci: $$lane ended with exit $$status after $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
+	echo "make ci: both lanes passed"
+
+# The stages before CI's placement give the same files on 4 threads as on 12.
+# The checks on CI's database run three at a time: the clock-tree check on 4
+# threads, the early sign-off on 3 and the scan flush on 1.
+ci-flow:
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(GLOBAL)
+	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target THREADS=$(CI_THREADS) $(CI_PLACED) \
+		clock-check-fails early scan-flush-fails check-floorplan audit audit-fails
+
+ci-checks: ci-function model-check unit bench-fails route-markers-fails check-floorplan-fails records-fails reset-x reset-x-fails
+
+ci-function:
+	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
 
 model-check:
 	python3 model/gen_tables.py --check

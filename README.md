@@ -66,24 +66,46 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the tables and ΔE ITP, runs the unit benches, the failure cases of the
-project's own checks, `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
-and the flow through placement with `signoff run --early` and the floorplan and cell
-checks. `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
-sign-off command and the project's own scripts; it takes hours.
+It runs two lanes side by side, each on at most four threads. The first builds the flow
+from the libraries to global placement with the scan chains stitched (`make global`) and
+then judges that database with `signoff run --early`, the floorplan check, the cell audit
+and the failure cases of the clock-tree check and the scan flush. The second runs
+`signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`, checks the
+tables and ΔE ITP, and runs the unit benches and the other failure cases. Each lane's
+output is printed in one piece when the lane ends and is kept in `build/ci/`. `make ci`
+fails when either lane fails. The flow lane takes the longest, and most of its time goes
+to global placement.
+
+CI's placement runs the placement stage's steps up to the scan chains
+(`flow/place_global.tcl`) and then legalizes the cells, without the stage's design and
+setup repair. The legalization is there for the keep-out rule of the floorplan check,
+which reads cell positions, because global placement leaves cells inside the macro
+keep-outs, where there are no rows. It also puts every cell on a row for the tap rule of
+`signoff run --early`, which judges only the cells that lie on one. CI's files go to
+`build/itm/global/`, so that `make place` never takes them for its own.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and runs the sign-off
+command and the project's own scripts. It takes hours.
 
 | target | what it does |
 |---|---|
 | `make libs` | restricted Liberty files, derived from the kit by removing cells |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one flow stage each, with its database under `build/itm/` |
+| `make global` | CI's placement, up to global placement and the scan chains, legalized, in `build/itm/global/` |
+| `make ci` | the test command, in two lanes (above) |
 | `make records RUN=rNN` | routed layout picture, congestion map and worst paths of a run, for `doc/` and `runs/` |
 | `make audit`, `audit-final` | banned cells and SLVT share of the placed or final netlist |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers |
+| `make early` | `signoff run --early` on the placed database |
 | `make clock-check` | insertion delay and skew of `pix_clk` at every corner |
 | `make scan-flush`, `scan-flush-fails` | shift simulation through every scan chain, and its failure case on a chain with one flop taken out |
 | `make reset-x`, `reset-x-gates` | four-state simulation, no control output unknown after reset |
 | `make model-check` | table package up to date, ΔE ITP over the dithered cube |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
+
+The checks on the placed database (`audit`, `check-floorplan`, `early` and
+`clock-check-fails`) judge `build/itm/3_place.*`, or CI's database when
+`PLACED=build/itm/global/3_global.odb` is given.
 
 Stages are redone when the content of their inputs changes. Build products go to
 `build/`, which is never committed.
