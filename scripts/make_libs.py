@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 GROUPS = ["AO", "OA", "INVBUF", "SIMPLE", "SEQ"]
@@ -151,6 +152,40 @@ def read_text(path):
         return handle.read()
 
 
+def restrict(path, library):
+    """The library without its banned cells, with the kept and removed cells and their details."""
+    text = read_text(path)
+    kept = {}
+    removed = {}
+    pieces = []
+    position = 0
+    for name, start, end in split_cells(text):
+        body = text[start:end]
+        pins = PIN_DIRECTION.findall(body)
+        inputs = [pin for pin, direction in pins if direction == "input"]
+        outputs = [pin for pin, direction in pins if direction == "output"]
+        kind = cell_kind(name, body)
+        reason = " and ".join(ban_reasons(name, inputs, kind == "sequential"))
+        if reason:
+            removed[name] = {"reason": reason, "library": library, "kind": kind,
+                             "inputs": inputs, "outputs": outputs}
+            pieces.append(text[position:start])
+            position = end
+            continue
+        area = AREA.search(body)
+        kept[name] = {
+            "vt": threshold_of(name),
+            "drive": drive_of(name),
+            "area": float(area.group(1)) if area else None,
+            "kind": kind,
+            "inputs": inputs,
+            "outputs": outputs,
+            "library": library,
+        }
+    pieces.append(text[position:])
+    return "".join(pieces), kept, removed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/libs")
@@ -164,46 +199,21 @@ def main():
     removed = {}
     written = []
 
-    for corner in CORNERS:
-        for vt in THRESHOLDS:
-            for group in GROUPS:
-                path = kit_file(source, group, vt, corner)
-                text = read_text(path)
-                pieces = []
-                position = 0
-                count = 0
-                for name, start, end in split_cells(text):
-                    body = text[start:end]
-                    pins = PIN_DIRECTION.findall(body)
-                    inputs = [pin for pin, direction in pins if direction == "input"]
-                    outputs = [pin for pin, direction in pins if direction == "output"]
-                    kind = cell_kind(name, body)
-                    reason = " and ".join(ban_reasons(name, inputs, kind == "sequential"))
-                    if reason:
-                        removed[name] = {"reason": reason, "library": f"{group}_{vt}", "kind": kind,
-                                         "inputs": inputs, "outputs": outputs}
-                        pieces.append(text[position:start])
-                        position = end
-                        continue
-                    count += 1
-                    area = AREA.search(body)
-                    kept[name] = {
-                        "vt": threshold_of(name),
-                        "drive": drive_of(name),
-                        "area": float(area.group(1)) if area else None,
-                        "kind": kind,
-                        "inputs": inputs,
-                        "outputs": outputs,
-                        "library": f"{group}_{vt}",
-                    }
-                pieces.append(text[position:])
+    # The libraries are parsed four at a time and merged in their fixed order.
+    jobs = [(corner, vt, group) for corner in CORNERS for vt in THRESHOLDS for group in GROUPS]
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        results = pool.map(restrict, [kit_file(source, group, vt, corner) for corner, vt, group in jobs],
+                           [f"{group}_{vt}" for _, vt, group in jobs])
+        for (corner, vt, group), (text, kept_here, removed_here) in zip(jobs, results):
+            kept.update(kept_here)
+            removed.update(removed_here)
 
-                # An SLVT sequential library has no cell left, so it is not written.
-                if count == 0:
-                    continue
-                target = out / f"asap7sc7p5t_{group}_{vt}_{corner}.lib"
-                target.write_text("".join(pieces))
-                written.append(target.name)
+            # An SLVT sequential library has no cell left, so it is not written.
+            if not kept_here:
+                continue
+            target = out / f"asap7sc7p5t_{group}_{vt}_{corner}.lib"
+            target.write_text(text)
+            written.append(target.name)
 
     clock_cells = sorted(
         (name for name, cell in kept.items()
