@@ -162,12 +162,12 @@ check-floorplan-fails:
 	else echo "check_floorplan failed on tests/cases/floorplan_bad.def, as it must"; fi
 
 early: $(PLACED)
-	signoff run signoff/itm.toml --early $(PLACED) -j 3
+	signoff run signoff/itm.toml --early $(PLACED) -j 4
 
 # Continuous integration
 # Two lanes run side by side on at most four threads each: the flow up to
 # global placement, and the sign-off function groups followed by the quick
-# checks. The checks on the flow's database come last, on up to eight threads,
+# checks. The checks on the flow's database come last, on up to nine threads,
 # when the other lane has normally ended. Each lane's output is printed in one
 # piece when it ends, and make ci fails when either lane failed.
 CI_THREADS := 4
@@ -183,16 +183,16 @@ ci:
 	while [ $${#lanes[@]} -gt 0 ]; do \
 		status=0; wait -n -p finished || status=$$?; \
 		lane=$${lanes[$$finished]}; unset "lanes[$$finished]"; \
+		echo "make ci: $$lane ended with exit $$status after $$((SECONDS / 60)) min $$((SECONDS % 60)) s, with this output:"; \
 		cat $(CI_LOGS)/$$lane.log; \
 		if [ $$status != 0 ]; then failed="$$failed $$lane"; fi; \
-		echo "make ci: $$lane ended with exit $$status after $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
 	echo "make ci: both lanes passed"
 
 # The stages before CI's placement give the same files on 4 threads as on 12.
 # The checks on CI's database run three at a time: the clock-tree check on 4
-# threads, the early sign-off on 3 and the scan flush on 1.
+# threads, the early sign-off on 4 and the scan flush on 1.
 ci-flow:
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(GLOBAL)
 	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target THREADS=$(CI_THREADS) $(CI_PLACED) \
