@@ -69,20 +69,23 @@ The test command, which CI runs through `.ci/run`, is:
 It runs two lanes side by side, each on at most four threads. The first builds the flow
 from the libraries to global placement with the scan chains stitched (`make global`) and
 then judges that database with `signoff run --early`, the floorplan check, the cell audit
-and the failure cases of the clock-tree check and the scan flush. The second runs
-`signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`, checks the
-tables and ΔE ITP, and runs the unit benches and the other failure cases. Each lane's
-output is printed in one piece when the lane ends and is kept in `build/ci/`. `make ci`
-fails when either lane fails. The flow lane takes the longest, and most of its time goes
-to global placement.
+and the failure cases of the clock-tree check and the scan flush. These checks run three
+at a time, on up to nine threads, once the second lane has normally ended. The second
+lane runs `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
+checks the tables and ΔE ITP, and runs the unit benches and the other failure cases.
+Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
+and `make ci` fails when either lane fails. The flow lane takes the longest, and most of
+its time goes to global placement.
 
 CI's placement runs the placement stage's steps up to the scan chains
-(`flow/place_global.tcl`) and then legalizes the cells, without the stage's design and
-setup repair. The legalization is there for the keep-out rule of the floorplan check,
-which reads cell positions, because global placement leaves cells inside the macro
-keep-outs, where there are no rows. It also puts every cell on a row for the tap rule of
-`signoff run --early`, which judges only the cells that lie on one. CI's files go to
-`build/itm/global/`, so that `make place` never takes them for its own.
+(`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
+keep-out rule of the floorplan check, which reads cell positions, because global
+placement leaves cells inside the macro keep-outs, where there are no rows. It also puts
+every cell on a row for the tap rule of `signoff run --early`, which judges only the cells
+that lie on one. The stage's design and setup repair run only in `make place`, so CI's
+cell audit sees the netlist before any swap to SLVT, and the SLVT share is held by
+`make audit-final` in `make signoff`. CI's files go to `build/itm/global/`, so that
+`make place` never takes them for its own.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the sign-off
 command and the project's own scripts. It takes hours.
