@@ -10,9 +10,9 @@ file mkdir $build/reports
 
 source flow/place_global.tcl
 
-# Global placement leaves a few hundred cells inside the macro keep-outs,
-# where there are no rows, and the floorplan check reads cell positions. The
-# cells are legalized here without the stage's repair.
+# Global placement leaves cells inside the macro keep-outs, where there are
+# no rows, and the floorplan check reads cell positions. The cells are
+# legalized here without the stage's repair.
 detailed_placement
 check_placement -verbose
 
