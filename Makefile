@@ -233,3 +233,4 @@ layout-image: $(PLACE)
 RESET_X_NETLIST ?= $(BUILD_DIR)/6_final.v
 include tests/verify.mk
 include tests/scan.mk
+include tests/equiv.mk
