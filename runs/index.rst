@@ -41,3 +41,4 @@ The records of the runs that decided something:
    r11_clean_checkout
    r12_clean_checkout
    m01_mutants
+   m02_mutants

@@ -51,8 +51,10 @@ made it.
 
 * The 8-bit frame tags of the histogram can wrap after 256 frames without a curve build
   (design review table, row 25); the fix is listed there and not built.
-* Mutants drawn with `--seed 2` reach 25 of 30, one under the bar; the default draw
-  passes. The survivors are listed in runs/m01_mutants.rst.
+* Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
+  alone as with both benches; the default draw passes. Four survivors of the two draws
+  are proved to change no output (`make equiv-mutants`), and the other eight are answered
+  by written arguments in runs/m02_mutants.rst.
 * No clock gates are used.
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
   (runs/r10_signoff_pass.rst), so the margin is small.
@@ -66,10 +68,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the tables and ΔE ITP, runs the unit benches, the failure cases of the
-project's own checks, `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
-and the flow through placement with `signoff run --early` and the floorplan and cell
-checks. `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
+It checks the tables and ΔE ITP, runs the unit benches, the mutant proofs, the failure
+cases of the project's own checks,
+`signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`, and the flow
+through placement with `signoff run --early` and the floorplan and cell checks.
+`make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 sign-off command and the project's own scripts; it takes hours.
 
 | target | what it does |
@@ -84,6 +87,7 @@ sign-off command and the project's own scripts; it takes hours.
 | `make reset-x`, `reset-x-gates` | four-state simulation, no control output unknown after reset |
 | `make model-check` | table package up to date, ΔE ITP over the dithered cube |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
+| `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
 
 Stages are redone when the content of their inputs changes. Build products go to
 `build/`, which is never committed.
@@ -92,6 +96,6 @@ Stages are redone when the content of their inputs changes. Build products go to
 
 The project needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus
-Verilog, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 kit and
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs the Debian and
-Python packages that are missing and fails when an EDA tool is.
+Verilog, SymbiYosys with Yices, KLayout with its Python module, Python 3 with NumPy, and
+the ASAP7 kit and platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs
+the Debian and Python packages that are missing and fails when an EDA tool is.
