@@ -59,8 +59,8 @@ module mean_start_check (
       assert (!divide_busy || {1'b0, divide_count} >= drain_count);
     end
 
-    // Scan: the sum runs in step with it and is done by clock 202 of 262, and a mean
-    // carried over from the drain ends by clock 12
+    // The sum runs in step with the scan and is done by clock 202 of 262. A mean
+    // carried over from the drain ends by clock 12.
     if (state == SCAN) begin
       assert (scan_cycle <= 9'd261);
       assert (!divide_busy || divide_reciprocal || {4'd0, divide_count} >= {1'b0, scan_cycle} + 10'd24);
@@ -82,7 +82,7 @@ module mean_start_check (
       assert (sum_state != SUM_DONE || divider_idle);
     end
 
-    // Build and rewrite: only the mean division can still run, and only early
+    // In build and rewrite only an early mean division can still run
     if (state == BUILD) begin
       assert (sum_state == SUM_DONE);
       assert (!divide_busy || (build_cycle <= 9'd35 && {3'd0, divide_count} >= build_cycle));
