@@ -44,3 +44,4 @@ The records of the runs that decided something:
    a01_histogram_assertion
    h01_handoff
    c01_clock_check
+   m02_mutants

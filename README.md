@@ -56,8 +56,10 @@ made it.
 
 * The 8-bit frame tags of the histogram can wrap after 256 frames without a curve build
   (design review table, row 25); the fix is listed there and not built.
-* Mutants drawn with `--seed 2` reach 25 of 30, one under the bar; the default draw
-  passes. The survivors are listed in runs/m01_mutants.rst.
+* Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
+  alone as with both benches; the default draw passes. Four survivors of the two draws
+  are proved to change no output (`make equiv-mutants`), and the other eight are answered
+  by written arguments in runs/m02_mutants.rst.
 * No clock gates are used.
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
   (runs/r10_signoff_pass.rst), so the margin is small.
@@ -80,7 +82,8 @@ then judges that database with `signoff run --early`, the floorplan check, the c
 and the failure cases of the clock-tree check and the scan flush. These checks run three
 at a time, on up to nine threads, once the second lane has normally ended. The second
 lane runs `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
-checks the tables and ΔE ITP, and runs the unit benches and the other failure cases.
+checks the tables and ΔE ITP, and runs the unit benches, the mutant proofs and the
+other failure cases.
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when either lane fails. The flow lane takes the longest, and most of
 its time goes to global placement.
@@ -117,6 +120,7 @@ scripts. It takes about two hours. The abstract and the timing models are commit
 | `make handoff` | hand-off views of the final database in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and cell audit |
 | `make handoff-check`, `handoff-check-fails` | timing models and LEF pins against the routed block at every corner, and the failure case on an edited arc and pin |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
+| `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
 
 The checks on the placed database (`audit`, `check-floorplan`, `early` and
 `clock-check-fails`) judge `build/itm/3_place.*`, or CI's database when
@@ -129,6 +133,6 @@ Stages are redone when the content of their inputs changes. Build products go to
 
 The project needs, as installed on the build machine: the `signoff` command (the
 project's sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus
-Verilog, KLayout with its Python module, Python 3 with NumPy, and the ASAP7 kit and
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs the Debian and
-Python packages that are missing and fails when an EDA tool is.
+Verilog, SymbiYosys with Yices, KLayout with its Python module, Python 3 with NumPy, and
+the ASAP7 kit and platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs
+the Debian and Python packages that are missing and fails when an EDA tool is.
