@@ -60,6 +60,10 @@ made it.
   alone as with both benches; the default draw passes. Four survivors of the two draws
   are proved to change no output (`make equiv-mutants`), and the other eight are answered
   by written arguments in runs/m02_mutants.rst.
+* By reasoning, not by any run: a `vi_sof` in the last clock of the zone scan leaves the
+  mean pending after the curve build is abandoned, and LAST_MEAN is then reported,
+  although the interface specification reports it only when the division finished
+  before that `vi_sof` (runs/m02_mutants.rst).
 * No clock gates are used.
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
   (runs/r10_signoff_pass.rst), so the margin is small.
