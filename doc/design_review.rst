@@ -73,7 +73,7 @@ First round
        registers' depth. On placement wires that tree read 424 ps (r05), but on the
        routed, extracted design it meets both limits, so the trunk is not needed.
      - the project's insertion and skew script on the routed design at every corner
-       (161.4 ps of insertion and 32.1 ps of skew at SS in r12, against 350 and 80)
+       (271.6 ps of insertion and 64.3 ps of skew at SS in r13, against 350 and 80)
    * - 5
      - A ring reset during an open commit could load defaults or a mix into the active
        set, because the pixel side still sees the request for three clocks after the

@@ -10,9 +10,10 @@ M7. M8 and M9 carry only the block's own supply, and its M9 straps are the VDD a
 pins. What the ports and registers do is specified in the interface specification, and
 the function behind them in the specification.
 
-Measured figures are from run r12, a whole ``make signoff`` from a clean checkout of
-commit deaa5fc that ended in SIGNOFF PASS. Every table that holds such figures names r12
-in its header, so that the release run can replace them.
+Measured figures are from run r13, the release run of 1.0: a whole ``make signoff`` and
+``make handoff`` from a clean checkout of commit 7d3944f that ended in SIGNOFF PASS under
+the release bars. Every table that holds such figures names r13 in its header. The
+routed database of r13 is byte for byte that of r12.
 
 Outline and pins
 ================
@@ -28,7 +29,7 @@ left them, so the LEF abstract or the routed DEF gives each pin's own position. 
 table gives the ranges along each edge, measured from the southwest corner of the die.
 
 =====  =====  ==========================================  =======================
-edge   layer  ports                                       position in r12 (um)
+edge   layer  ports                                       position in r13 (um)
 =====  =====  ==========================================  =======================
 west   M4     ``pix_clk``                                 y = 4.62
 west   M4     ``pix_rst_n``                               y = 4.86
@@ -61,12 +62,12 @@ below. The Liberty models carry it as their minimum and maximum clock-tree paths
 with a sharp edge at the pin. The project's clock script (``make clock-check``) times the
 same tree with a BUFx4 driving the pin, which adds about 20 ps, and sign-off's
 ``timing`` check gives the mean arrival at the registers, with its derates, from which
-the port budgets count. All are on the extracted wires of r12. The figures are for the
+the port budgets count. All are on the extracted wires of r13. The figures are for the
 rising edge.
 
 =======  ===================  ====================  ===========  ================
-corner   model, r12           clock script, r12     skew, r12    mean arrival,
-                                                                 r12 sign-off
+corner   model, r13           clock script, r13     skew, r13    mean arrival,
+                                                                 r13 sign-off
 =======  ===================  ====================  ===========  ================
 SS       180.5 to 252.7 ps    207.3 to 271.6 ps     64.3 ps      220.4 ps
 TT       146.4 to 208.0 ps    163.8 to 218.9 ps     55.1 ps      175.4 ps
@@ -88,7 +89,7 @@ means the data must not change before it. The SoC's registers that drive or capt
 block ports must therefore be balanced against the mean arrival above, not against the
 arrival of the edge at the ``pix_clk`` pin. Sign-off holds the registers on
 port paths within 47.6 ps (5% of the period) of the mean arrival at every corner, and
-measured 27.1 ps in r12.
+measured 27.1 ps in r13.
 
 The budgets also assume that a BUFx4 (BUFx4_ASAP7_75t_L) drives every input and that
 every output drives 4 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold on
@@ -221,7 +222,7 @@ The SRAM power rests on those figures alone, so sign-off marks the power and the
 as estimates.
 
 ======================================  ============
-part                                    power in r12
+part                                    power in r13
 ======================================  ============
 clock tree                              5.9 mW
 flip-flops                              14.1 mW
@@ -246,7 +247,7 @@ supply to those pins comes on top and is not part of this budget. Sign-off measu
 drop at the power above, fed ideally at the 13 pin straps of each net:
 
 =====  ================  ==============================================  ======
-net    drop in r12       worst place                                     limit
+net    drop in r13       worst place                                     limit
 =====  ================  ==============================================  ======
 VDD    11.7 mV (1.67%)   histogram register file, at (5.26, 122.93) um   3%
 VSS    11.4 mV (1.63%)   histogram register file, at (5.26, 122.54) um   3%
@@ -259,7 +260,7 @@ The flow inserts 17 scan chains: 16 on ``pix_clk`` and one on ``ring_clk``. No c
 crosses a clock domain, and the SRAMs are not scanned.
 
 ==========  ============  ============================================  ==================
-chains      clock         ports                                         length in r12
+chains      clock         ports                                         length in r13
 ==========  ============  ============================================  ==================
 0 to 15     ``pix_clk``   ``scan_in[15:0]``, ``scan_out[15:0]``         525 (chains 0, 5
                                                                         and 10), 526
@@ -272,7 +273,7 @@ That is 8,880 scan flip-flops. In the shift mode ``scan_en`` is 1 and both clock
 carries no meaning. ``scan_en`` is a constant in both modes' constraints, so its changes
 are not timed and must settle before the clock edge that uses them. The block comes with
 no test patterns. Its chains are checked by a shift simulation through every chain of
-the routed netlist (``make scan-flush``), which passed in r12.
+the routed netlist (``make scan-flush``), which passed in r13.
 
 Views
 =====
@@ -373,7 +374,8 @@ Both sides leave out derates and uncertainty. A difference over 1 ps fails, and 
 an arc or a pin that is missing or cannot be parsed. ``make handoff-check-fails`` edits a
 copy of the TT model (one setup value moved by 2 ps) and of the LEF (``pix_clk`` moved by
 one track) and expects the check to fail on both. The figures of the check on the
-database of run r12 are in the run record *h01: hand-off views of r12*.
+database of run r13 are in its run record, and those of r12's database in the run
+record *h01: hand-off views of r12*.
 
 Known limitations
 =================
@@ -384,7 +386,7 @@ Known limitations
   are wrong. After such a pause the host must have every word cleared before it relies
   on the statistics again, for example by a pixel reset. The fix, a scrub of a few
   words in every horizontal blanking, is not built (design review, row 25).
-* Hold at the fast corner passes by 2.0 ps in r12, and only after the ECO has given one
+* Hold at the fast corner passes by 2.0 ps in r13, and only after the ECO has given one
   clock leaf buffer its LVT twin, so the margin is small.
 * No clock gates are used, so the clock tree and registers draw power in every cycle.
 * The kit's SRAM views are typical only, and their power is a budget. Timing through the

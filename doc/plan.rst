@@ -777,20 +777,23 @@ its commit message gives it.
 State at release
 ================
 
-The design is signed off. Run r12, a whole ``make signoff`` from a clean checkout of
-commit deaa5fc, ended with SIGNOFF PASS (28 checks, both modes, every corner), and every
-one of the project's own checks in ``make signoff`` passed. The pending list is empty. The
-main figures of r12 are these:
+Release 1.0 is signed off. Run r13, a whole ``make signoff`` and ``make handoff`` from a
+clean checkout of commit 7d3944f, ended with SIGNOFF PASS under the release bars (31
+checks, both modes, every corner, nothing open), and every one of the project's own
+checks in ``make signoff`` passed, the check of the timing models and the abstract
+against the routed block among them. The pending list is empty. The main figures of r13
+are these:
 
 ========================================  ==================================  ==============
-figure                                    r12                                 limit
+figure                                    r13                                 limit
 ========================================  ==================================  ==============
 setup slack, SS, extracted                +41.5 ps                            0
 hold slack, FF / TT / SS                  +2.0 / +16.6 / +25.5 ps             0
-``pix_clk`` insertion and skew at SS      161.4 ps and 32.1 ps                350 and 80 ps
+``pix_clk`` insertion and skew at SS      271.6 ps and 64.3 ps                350 and 80 ps
 clock-pin slew at TT                      55.27 ps                            60 ps
 static IR drop, worst rail                1.67% (11.7 mV)                     3%
 power on the workload                     73.2 mW (estimate)                  none
+die area                                  39,280 um2                          39,300 um2
 cells placed                              64,494                              100,000
 routed netlist                            0 banned, 447 SLVT (0.7%)           0, 28% SLVT
 latency and pixel rate                    3,942 clocks, 0.987400              3,969, 0.9874
@@ -799,13 +802,16 @@ latency and pixel rate                    3,942 clocks, 0.987400              3,
 The clock tree is the stock builder's from the southwest corner, not the planned trunk
 on M7. On placement parasitics the same tree read 424 ps of insertion and 126 ps of skew
 (r05), but on routed, extracted wires it meets both limits, so placement-stage clock
-figures are not used to judge the tree and the trunk was not built.
+figures are not used to judge the tree and the trunk was not built. The insertion and
+skew figures of the records up to r12 were taken without the extracted wires and are too
+low (record c01).
 
 These items stay listed as known limitations:
 
 * The 8-bit frame tags wrap after 256 frames without a curve build (design review, row
   25). The fix, a scrub in horizontal blanking, needs an RTL change with its own tests,
-  and the RTL is frozen. The interface specification gives the host's rule instead.
+  and the RTL is frozen. The interface specification gives the host's rule instead. It
+  is the next change after release 1.0, as a functional ECO on the routed database.
 * No clock gates are used. They are a power measure, and an ICG under a leaf buffer would
   have added 40 to 56 ps to an insertion budget that looked tight before routing. If the
   power figure calls for them, they will stand only at the roots of subtrees where one
@@ -814,7 +820,13 @@ These items stay listed as known limitations:
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer, so
   the margin is small.
 * The histogram's read-and-write assertion can fire in an RTL simulation from a random
-  start before the reset tree is loaded (seed 7). Its enable is a register, and the RTL
-  is frozen. Sign-off's RTL runs start from zeros and do not meet it.
+  start before the reset has acted (seeds 7 and 15 of 24). Its enable is a register. A
+  form qualified by the first reset changes the synthesized netlist, so it waits for the
+  next netlist change (record a01). Sign-off's RTL runs start from zeros.
 * Mutants drawn with a second seed reach 25 of 30, one under the bar, while the default
-  draw passes. The survivors are listed with run m01.
+  draw passes with the main bench alone. Four survivors are proved to change no output
+  and eight are answered by arguments (record m02).
+* By reasoning, not by a run, a ``vi_sof`` in the last clock of the zone scan leaves the
+  mean pending after the curve build is abandoned, and LAST_MEAN is then reported,
+  although the interface specification reports it only when the division finished
+  before that ``vi_sof`` (record m02).

@@ -1,6 +1,6 @@
-==========================================
+============================================
 a01: histogram assertion from random starts
-==========================================
+============================================
 
 The histogram checks that the register file is never read and written at the same bin in
 one clock. The assertion is enabled by the unit's ``rst_n``, which is the output of a

@@ -12,13 +12,13 @@ driving it, which showed the gap.
 The check now writes the extraction to a SPEF in a temporary folder and reads it back.
 On r12's final database (a copy of its build, no stage rebuilt):
 
-======  ===============================  ===============================
-corner  before, latest / earliest / skew  after, latest / earliest / skew
-======  ===============================  ===============================
-SS      161.4 / 129.3 / 32.1 ps          271.6 / 207.3 / 64.3 ps
-TT      121.4 / 99.3 / 22.2 ps           218.9 / 163.8 / 55.1 ps
-FF      99.7 / 83.2 / 16.5 ps            196.4 / 141.2 / 55.2 ps
-======  ===============================  ===============================
+======  =================================  =================================
+corner  before, latest / earliest / skew    after, latest / earliest / skew
+======  =================================  =================================
+SS      161.4 / 129.3 / 32.1 ps            271.6 / 207.3 / 64.3 ps
+TT      121.4 / 99.3 / 22.2 ps             218.9 / 163.8 / 55.1 ps
+FF      99.7 / 83.2 / 16.5 ps              196.4 / 141.2 / 55.2 ps
+======  =================================  =================================
 
 ::
 

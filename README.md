@@ -10,7 +10,7 @@ the fab's yield-approved cell list, with seven SRAM macros and about 60,000 cell
 
 ![Routed block](doc/layout.png)
 
-The routed block of r12, drawn from its GDS by `flow/image_routed.py` (`make records`):
+The routed block of r13, drawn from its GDS by `flow/image_routed.py` (`make records`):
 the seven SRAM macros in grey along the north edge, the logic cells in sand and the
 signal wires in blue, with the supply straps and rails left out.
 
@@ -19,38 +19,64 @@ review table, with the test or run that covers each finding, and the integration
 for the SoC (pins, clock, resets, power, scan and views) are in `doc/`. Runs and
 their records are in `runs/`. The RTL is frozen at commit 0f47125.
 
-## Status
+## Release 1.0
 
-The design is **signed off**: run r12, a whole `make signoff` from a clean checkout of
-commit deaa5fc, ended with `SIGNOFF PASS itm: 28 passed` in both modes at every corner,
-and every own check of `make signoff` passed (runs/r12_clean_checkout.rst). It rebuilt
-the design first signed off in r10 (commit 2957b59), with the same figures, and is the
-first clean-checkout run with the router-marker check of commit 35107ef, which read an
-empty report. `signoff/pending` is empty. Open are the known limitations below. The table
-gives the targets of the specification against the measured figure, with the run that
-made it.
+Release 1.0 is commit 7d3944f. Run r13, a whole `make signoff` and `make handoff` from a
+clean clone of that commit with an empty build folder and an empty HOME, ended with
+`SIGNOFF PASS itm: 31 passed` under the release bars (nothing open, the main bench alone
+for coverage and mutants, the figures held to runs/signoff.csv), in both modes at every
+corner, and every own check of `make signoff` passed (runs/r13_release.rst). It rebuilt
+the routed database of r12 byte for byte, its GDS differing only in the dates of its
+library and structure records, and the views it built equal the committed ones.
+`signoff/pending` is empty. Open are the known limitations below. The table gives the
+targets of the specification against the measured figure, all from r13.
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 |---|---|---|---|
-| pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | sign-off `bench`, `test=workload`, r12 (deaa5fc) |
-| latency, input to output | at most 3,969 clocks | 3,942 | sign-off `bench`, `test=workload`, r12 (deaa5fc) |
-| ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `python3 model/delta_e.py`, LINEAR_BITS 14, r12 (deaa5fc) |
-| cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized, 64,494 placed | sign-off `size`, r12 (deaa5fc) |
-| setup, every mode and corner, 0.952 ns | slack at least 0 | +41.5 ps, extracted (SRAM paths on typical views) | sign-off `slack`, r12 (deaa5fc) |
-| hold, every mode and corner | slack at least 0 | +2.0 ps at FF, +16.6 at TT, +25.5 at SS | sign-off `slack`, r12 (deaa5fc) |
-| clock-pin slew at TT | at most 60 ps | 55.27 ps on the worst pin | sign-off `clocks`, r12 (deaa5fc) |
-| electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical`, r12 (deaa5fc) |
-| routing rules, LVS | clean | pass, 0 router markers | sign-off `routing`, `lvs`, r12 (deaa5fc) |
-| DRC of the GDS | clean | pass | sign-off `drc`, r12 (deaa5fc) |
-| gate-level simulation, synthesized and routed netlists | every run passes | 16 of 16, from three random starts and all ones | sign-off `gatesim`, r12 (deaa5fc) |
-| power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power`, r12 (deaa5fc) |
-| insertion delay of `pix_clk` | at most 350 ps | 161.4 ps at SS, extracted | `make clock-check`, r12 (deaa5fc) |
-| clock skew of `pix_clk` | at most 80 ps | 32.1 ps at SS, extracted | `make clock-check`, r12 (deaa5fc) |
-| static IR drop | at most 3% per rail | 1.67% worst (estimate, macros at their budgets) | sign-off `ir`, r12 (deaa5fc) |
-| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (447 cells) in the routed netlist | `make audit-final`, r12 (deaa5fc) |
-| outline, starting utilization | 2:1, 53% | 277.07 x 138.51 um, 52.8% | `make check-floorplan`, r12 (deaa5fc) |
-| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist, r12 (deaa5fc) |
-| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates`, r12 (deaa5fc) |
+| pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | sign-off `bench`, `test=workload` |
+| latency, input to output | at most 3,969 clocks | 3,942 | sign-off `bench`, `test=workload` |
+| ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `make model-check`, LINEAR_BITS 14 |
+| cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized, 64,494 placed | sign-off `size` |
+| outline of the frozen RTL | die at most 39,300 um2 | 279.234 x 140.670 um, 39,280 um2 | sign-off `goals` |
+| setup, every mode and corner, 0.952 ns | slack at least 0 | +41.5 ps, extracted (SRAM paths on typical views) | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +2.0 ps at FF, +16.6 at TT, +25.5 at SS | sign-off `slack` |
+| clock-pin slew at TT | at most 60 ps | 55.27 ps on the worst pin | sign-off `clocks` |
+| electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical` |
+| routing rules, LVS | clean | pass, 0 router markers | sign-off `routing`, `lvs` |
+| DRC of the GDS | clean | pass | sign-off `drc` |
+| gate-level simulation, synthesized and routed netlists | every run passes | 16 of 16, from three random starts and all ones | sign-off `gatesim` |
+| coverage, main bench alone | 90% of lines and branches | 99.7% and 98.4% | sign-off `coverage` |
+| mutants, main bench alone | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
+| planted faults of the review's hazards | every one caught | 6 of 6 | sign-off `faults` |
+| power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power` |
+| insertion delay of `pix_clk` | at most 350 ps | 271.6 ps at SS, extracted | `make clock-check` |
+| clock skew of `pix_clk` | at most 80 ps | 64.3 ps at SS, extracted | `make clock-check` |
+| static IR drop | at most 3% per rail | 1.67% worst (estimate, macros at their budgets) | sign-off `ir` |
+| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (447 cells) in the routed netlist | `make audit-final` |
+| outline, starting utilization | 2:1, 53% | 277.074 x 138.510 um core, 52.8% at the start, 54.8% placed | `make check-floorplan` |
+| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist |
+| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates` |
+| timing models and abstract against the routed block | within 1 ps, pins equal | 278 arcs a corner within 0.31 ps, 133 pins equal | `make handoff-check` |
+
+## Views
+
+`make handoff` builds every view from the final routed database into `build/handoff/`,
+and `make signoff` builds them before its sign-off run. The integration notes in `doc/`
+describe each one.
+
+| view | file in `build/handoff/` | committed | make target |
+|---|---|---|---|
+| GDS of the block | `itm.gds` | no | `make handoff` (from `make gds`) |
+| LEF abstract, M9 straps as VDD and VSS, obstructions M1 to M8 | `itm.lef` | `views/itm.lef` | `make handoff` |
+| Liberty timing model, functional mode, SS, TT and FF | `itm_SS.lib`, `itm_TT.lib`, `itm_FF.lib` | `views/` | `make handoff` |
+| netlist without physical-only cells | `itm.v` | no | `make handoff` |
+| SPEF at each corner | `itm_SS.spef`, `itm_TT.spef`, `itm_FF.spef` | no | `make handoff` |
+| constraints, functional and shift mode | `itm_func.sdc`, `itm_shift.sdc` | `constraints/` | `make handoff` |
+| cell audit of the routed netlist | `itm_cell_audit.txt` | no | `make handoff` |
+| models and abstract against the routed block | `check/` | no | `make handoff-check` |
+
+Sign-off's `rebuilt` check holds the committed LEF and Liberty files equal to the ones
+just built in every whole sign-off run.
 
 ## Known limitations
 
