@@ -81,7 +81,14 @@ just built in every whole sign-off run.
 ## Known limitations
 
 * The 8-bit frame tags of the histogram can wrap after 256 frames without a curve build
-  (design review table, row 25); the fix is listed there and not built.
+  (design review table, row 25); the fix is listed there and not built. It is the next
+  change after 1.0, as a functional ECO on the routed database of r13, whose stages,
+  database names and make targets stay as they are.
+* The handed-off constraints source the sign-off command's port-budget helper for the
+  mean clock arrival, so an environment without it must set those references itself
+  (integration notes, Parasitics and constraints).
+* The LEF abstract obstructs M1 to M8, since M8 carries the block's own supply mesh under
+  the M9 pins.
 * Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
   alone as with both benches; the default draw passes. Four survivors of the two draws
   are proved to change no output (`make equiv-mutants`), and the other eight are answered
