@@ -124,6 +124,8 @@ other failure cases.
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when either lane fails. The flow lane takes the longest, and most of
 its time goes to global placement.
+`.ci/run` on a fresh clone of commit 5e4e3fc with an empty HOME took 17 min 53 s, the
+flow lane 17 min 52 s and the other 14 min 54 s.
 
 CI's placement runs the placement stage's steps up to the scan chains
 (`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
