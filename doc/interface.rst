@@ -138,7 +138,11 @@ the build is abandoned and the curve in use is kept for the next frame. The fram
 is still counted in FRAME_COUNT. Its OWN_CUT, LAST_MAX and, outside linked mode,
 SCENE_CUT and SCENE_CUTS are reported if the scene-cut test had finished before that
 ``vi_sof``, and LAST_MEAN if its division had also finished, about 40 clocks later.
-Registers not reported keep their earlier values.
+Registers not reported keep their earlier values. A ``vi_sof`` that reaches the generator
+in the last clock of the scene-cut test counts as coming after the test and before the
+division, so OWN_CUT, LAST_MAX and, outside linked mode, SCENE_CUT and SCENE_CUTS are
+reported, and LAST_MEAN keeps its earlier value. Release 1.0 reports LAST_MEAN in that
+case too, about 40 clocks after the ``vi_sof``, which release 1.1 corrects.
 
 If the ``vi_sof`` comes after the rewrite has started, the rewrite runs to its end, with
 output reads having priority. The first output pixels of the new frame can read a mix of
@@ -345,6 +349,20 @@ status transfer and sets its sticky bit on the ring side once, so a cleared bit 
 again only by a later event. COMMIT_OVERRUN is set on the ring side directly. A sticky
 bit stays set until a STATUS write clears it, or a ring reset.
 
+Statistics after a long pause
+-----------------------------
+
+From release 1.1 the statistics need no host action after a pause of any length without
+a curve build, such as linked mode while the host has stopped the exchange, or vertical
+blanking short enough to abandon every build. A scrub in each of the two RAMs keeps the
+frame tags of old words from wrapping (specification, Frame-tag scrub). No word written
+256 or more accepted frames earlier counts as the current frame's or as the last
+frame's, so the counts, zone sums and maxima, OWN_CUT, LAST_MEAN, LAST_MAX, the
+scene-cut decision and the first curve built after the pause are those of the frames
+themselves. The scrub uses only clocks in which the RAM is otherwise idle, changes no
+output and no register, and needs no more than the minimum horizontal blanking of 16
+clocks.
+
 Linked mode
 ===========
 
@@ -428,7 +446,8 @@ Pixel reset alone
 When ``pix_rst_n`` is sampled low at edge n, ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0
 from edge n + 3 on, until the first output line of a frame accepted after the reset. The
 frame in progress is dropped. The block ignores the video input while the reset is held. The ring keeps running normally, and its registers, the
-shadows and the staging copy are not changed.
+shadows and the staging copy are not changed. From release 1.1, a step of the frame-tag
+scrub in progress is abandoned without its write, and the scrub starts again at word 0.
 
 The post-reset window starts at the first edge that samples ``pix_rst_n`` high, and lasts
 1,024 clocks. In it the block clears the histogram and the zone statistics, writes the
@@ -478,7 +497,8 @@ defaults while the active set is unchanged, so a host that resets the ring alone
 rewrites and commits the configuration it wants.
 
 A frame whose byte 0 is sampled at the first edge that samples ``ring_rst_n`` high is
-forwarded and executed normally.
+forwarded and executed normally. The frame-tag scrub is in the pixel domain, and a ring
+reset does not reach it.
 
 Both resets
 -----------
@@ -528,20 +548,39 @@ STATUS sticky bit                W1C write and a set in the same      the set wi
 zone RAM                         zone update and the generator's      never meet with the minimum blanking, below it
                                  test, phase 1 or phase 2             the build is abandoned, or in phase 2 the
                                                                       zone updates are lost
+histogram bin (1.1)              scrub step and a pixel update of     never meet: a pixel at the histogram's input
+                                 the same bin                         abandons a step before its write, and its own
+                                                                      read comes after any write of the step
+histogram bin (1.1)              scrub step and same-bin forwarding   never meet: a step needs an empty pipeline, so
+                                                                      no count is forwarded across a step
+zone word (1.1)                  scrub step and a zone update         never meet: a pixel or a finished run abandons
+                                                                      a step before its write
+histogram or zone RAM (1.1)      scrub step and the generator         the generator first: a step that meets a clock
+                                 (scene-cut test, sum, phase 1,       in which the generator holds the RAM is
+                                 linked access, phase 2, post-reset   abandoned without its write, and repeated once
+                                 clear)                               the generator has released the RAM
+histogram or zone RAM (1.1)      scrub step and an accepted           a word of age 2 or more stays at age 2 or more:
+                                 ``vi_sof`` between its read and      the age test uses the frame index of its clock,
+                                 its write                            the write carries that of its own clock minus 2
+histogram or zone RAM (1.1)      scrub step and a pixel reset         the step is abandoned, the scrub starts again at
+                                                                      word 0, and the post-reset window clears every
+                                                                      word
+histogram or zone RAM (1.1)      scrub step and a ring reset          no effect
 ===============================  ===================================  ================================================
 
 Known limitations
 =================
 
-The histogram bins and the zone words carry the frame index modulo 256 as a tag, and a
-word whose tag differs from the current frame's counts as zero. The tag advances at
-every accepted ``vi_sof``, and phase 1 of every build rewrites all bins and the older
-half of the zone words with the current tag. If 256 or more accepted frames pass
-without a phase 1, the tag wraps, and a bin or zone word that has not been written for
-exactly a multiple of 256 frames counts as current. This happens in linked mode while
-the host has stopped the exchange, or when the vertical blanking stays short enough to
-abandon every build. The counts, zone sums and maxima are then wrong, and so are
-OWN_CUT, LAST_MEAN, LAST_MAX, the scene-cut decision and the first curve built after
-the pause. After a pause of 256 or more frames without a build, a host must have every
-word cleared before it relies on the statistics again, for example by a pixel reset,
-which clears every word.
+Release 1.0 only: the histogram bins and the zone words carry the frame index modulo
+256 as a tag, and a word whose tag differs from the current frame's counts as zero. The
+tag advances at every accepted ``vi_sof``, and phase 1 of every build rewrites all bins
+and the older half of the zone words with the current tag. If 256 or more accepted
+frames pass without a phase 1, the tag wraps, and a bin or zone word that has not been
+written for exactly a multiple of 256 frames counts as current. This happens in linked
+mode while the host has stopped the exchange, or when the vertical blanking stays short
+enough to abandon every build. The counts, zone sums and maxima are then wrong, and so
+are OWN_CUT, LAST_MEAN, LAST_MAX, the scene-cut decision and the first curve built after
+the pause. With release 1.0, after a pause of 256 or more frames without a build, a host
+must have every word cleared before it relies on the statistics again, for example by a
+pixel reset, which clears every word. Release 1.1 removes the limitation with the
+frame-tag scrub (see Statistics after a long pause).

@@ -290,10 +290,53 @@ parity. Each line is cut into runs at the zone borders, and every finished run i
 to its zone word by one read-modify-write.
 
 Both RAMs tag their words with the frame index modulo 256, which advances at every
-accepted ``vi_sof``. A word whose tag differs from the current frame's counts as zero, so
-neither RAM needs a clear at the start of a frame. Phase 1 of the generator rewrites every
-bin and every word of the older zone half with the current tag. Without a phase 1 for 256
-frames the tag wraps, which the interface specification states as a known limitation.
+accepted ``vi_sof``. The age of a word is the current frame index minus its tag, modulo
+256. A bin counts only at age 0, and a zone word counts as this frame's at age 0 and as
+the last frame's at age 1, so neither RAM needs a clear at the start of a frame. Phase 1
+of the generator rewrites every bin and every word of the older zone half with the
+current tag.
+
+Frame-tag scrub
+---------------
+
+Without a phase 1, a word that nothing writes ages by one every accepted frame and would
+come back to age 0 after 256 frames. That happens in linked mode while the host has
+stopped the exchange, and when the vertical blanking stays short enough to abandon every
+build. From release 1.1 each of the two RAMs has a scrub that prevents it. The scrub
+walks through the words in address order, one step a word, and in each step reads the
+word and, if its age is 2 or more, rewrites its tag as the current frame index minus 2.
+Such a word counts as zero before and after the step, so the scrub changes no count, sum,
+maximum, status register or output pixel. Release 1.0 has no scrub.
+
+A step takes three consecutive idle clocks of its RAM: the read, the age test, and the
+write, which is left out for a word of age 0 or 1. A step that meets a clock that is not
+idle is abandoned without a write and repeated from its read. After a completed step the
+scrub moves to the next word, from the last word back to word 0 (128 bins, and 256 zone
+words over both halves). The write carries the frame index minus 2 of its own clock as
+the tag, and the rest of the word is undefined, because nothing reads it before a pixel,
+phase 1 or the host writes the word whole.
+
+A clock is idle for the histogram when the generator does not hold the register file, no
+valid pixel is at the histogram's input, and its read-increment-write pipeline is empty.
+It is idle for the zone RAM when the generator does not hold the RAM, no valid pixel is at
+the zone statistics' input in this clock or the one before, no finished run waits, and
+the read-modify-write pipeline is empty. So a pixel's update never falls between the read
+and the write of a step, no pixel is forwarded across a step, and the scrub and the pixel
+path never use a port in the same clock. The scrub runs in horizontal blanking, after
+the last line of each frame until the scene-cut test starts, and in vertical blanking
+while the generator is idle. A pixel reset ends any step and returns the scrub to word
+0, and the post-reset window then clears every word. The ring reset does not reach it.
+
+The bound follows from the gap after the last line. The generator starts T clocks after
+the last ``vi_sol``, at least 16 clocks after the last valid pixel, and the RAMs see that
+pixel 3 clocks after the input does. With the 24 clocks of the drain, each RAM has at least
+37 clocks before the scene-cut test, of which the zone statistics' last runs take at most
+12. So every frame that ends while the generator is idle completes at least 8 steps in
+each RAM, which is the case for every frame of a pause without a phase 1 but possibly the
+first. A pass then takes at most 32 accepted frames in the zone RAM and 16 in the
+histogram, a word of age 2 or more is set back to age 2 at least once in that time, and
+no word reaches age 256. After a pause of any length without a phase 1, no word written
+256 or more accepted frames earlier counts as current or as the last frame's.
 
 The counters are sized for the largest frame, a half of 8K60 with 3,840 x 4,320 =
 16,588,800 pixels. The own count of one bin fits its 24 bits (2^24 is 16,777,216), and
@@ -370,6 +413,17 @@ whose partner count the host has not written in this frame counts 0 for the part
 A ``vi_sof`` before phase 2 abandons the build and keeps the old curve. One during phase 2
 lets it finish, with the output's reads first, and the new frame's zone updates are
 dropped until it ends. Both set SHORT_BLANK, or LINK_LATE in linked mode.
+
+An abandon also stops the division of the mean, so LAST_MEAN is reported only when the
+division finished before the ``vi_sof``. In release 1.0 a ``vi_sof`` in the last clock of
+the scene-cut test broke that rule. The test set the mean pending in the same clock in
+which the abandon cleared it, the set won, and the mean was divided in idle and reported
+about 40 clocks into the next frame. We kept the interface specification's rule and
+changed the RTL in release 1.1, so that the abandon wins. The rule is the one that a
+host can apply, since every other result of an abandoned build is either reported at the
+``vi_sof`` or not at all, and the exception was an accident of two assignments to one
+register in one clock, not a decision. Its value was the right mean, so no release 1.0
+picture is affected.
 
 The minimum vertical blanking follows from this sequence. The line timer ends the frame
 T clocks after its last ``vi_sol``, about T - W clocks after its last valid pixel, and
