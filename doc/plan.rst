@@ -308,9 +308,10 @@ word and, if its age is 2 or more, rewrites its tag as the current frame index m
 Such a word counts as zero before and after the step, so the scrub changes no count, sum,
 maximum, status register or output pixel. Release 1.0 has no scrub.
 
-A step takes three consecutive idle clocks of its RAM: the read, the age test, and the
-write, which is left out for a word of age 0 or 1. A step that meets a clock that is not
-idle is abandoned without a write and repeated from its read. After a completed step the
+A step takes three consecutive idle clocks of its RAM. The first reads the word, which
+arrives through the RAM wrapper's output register two clocks later, and the third tests
+its age and writes it, or leaves it for a word of age 0 or 1. A step that meets a clock
+that is not idle is abandoned without a write and repeated from its read. After a completed step the
 scrub moves to the next word, from the last word back to word 0 (128 bins, and 256 zone
 words over both halves). The write carries the frame index minus 2 of its own clock as
 the tag, and the rest of the word is undefined, because nothing reads it before a pixel,
