@@ -7,7 +7,10 @@ requirements and the plan and whose job was to break it with worked cases. A sec
 on the revised plan found four more cases. A third round on the architecture changes
 (input luma by tables, block floating point, 8-bit frame tags and generator phases,
 commit and reload rules, linked mode, the line-period limit and refused frames) found
-eight more, and checking the counter widths of that round against the RTL found one more.
+eight more, and checking the counter widths of that round against the RTL found one more. A
+fourth round, on the frame-tag scrub and the LAST_MEAN rule of release 1.1, was held on
+the changed specification and interface specification before the ECO's RTL patch was
+written, by a reviewer who had only those and the requirements, and found eleven cases.
 Every fix below is written into the specification and the interface specification. In the
 first two rounds the last column names the test or run that covers each case, and in the
 third it names the section that carries the fix. Bench runs are those of the top-level
@@ -278,11 +281,13 @@ Third round
        stopped, or blanking that abandons every build), the 8-bit frame tag wraps, and
        histogram bins and zone words untouched since 256 frames earlier count as current.
      - medium
-     - None in the RTL yet. The host must have every word cleared after such a pause, for
-       example by a pixel reset. The suggested fix scrubs a few words per line in
-       horizontal blanking.
-     - open, since the case was found late and the scrub needs an RTL change with its
-       own tests. Stated in the interface specification, Known limitations.
+     - Release 1.0: none in the RTL, and the host must have every word cleared after such
+       a pause, for example by a pixel reset. Release 1.1: the frame-tag scrub of the
+       specification, added as a functional ECO (fourth round, rows 30 to 40).
+     - Release 1.0: open, stated in the interface specification, Known limitations.
+       Release 1.1: ``test=long_pause`` (both causes, more than 256 accepted frames
+       without a phase 1, checked against the model), which fails on release 1.0's RTL
+       and on the planted fault ``scrub_off``.
    * - 26
      - A ring reset that outlasts a pixel reset leaves the post-reset window without its
        reload, while the interface specification said that the reload always arrives
@@ -315,6 +320,114 @@ Third round
      - The default is stated once as 14, with the synthesis counts behind it (62,247
        cells at 16, 60,706 at 14), and the open item is removed.
      - specification, Numeric formats
+
+Fourth round: frame-tag scrub
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - The bound's gap was given as at least 16 clocks from the last valid pixel to the
+       line timer, but it is T - W + 1 (17 at the minimum), the 12 clocks for the zone
+       statistics' last runs were not derived, and the first frame of a pause may
+       complete no step, so a pass can take 33 frames, not 32.
+     - low
+     - The specification gives the gap as T - W + 1, a clock table for W = 16 and T = 32
+       (11 histogram and 8 zone steps), the real need (2 zone steps and 1 histogram step
+       a frame) and passes of 33 and 13 frames.
+     - specification, Frame-tag scrub. ``test=long_pause`` runs 256-frame pauses at the
+       minimum line timing.
+   * - 31
+     - The first idle clock of the histogram after a pixel was not stated. A step that
+       read a bin in the clock in which a pixel writes it would get an unusable word,
+       and could write a stale tag over the pixel's count.
+     - medium
+     - A pixel at the input in clock c writes in c + 4, and the register file is idle
+       from c + 5 at the earliest. A bound assertion checks that no scrub write follows
+       another write of the same word since the step's read.
+     - specification, Frame-tag scrub. The bench's bound scrub assertion in every run,
+       ``test=scrub`` (pixels of one bin at every phase of a step).
+   * - 32
+     - Linked fetches and partner stores were not in the idle rule. A step between a
+       partner store and its own write would lose the partner count, and the two
+       mappers would build different curves.
+     - medium
+     - The generator holds the register file from the first clock of the scene-cut test
+       to the end of phase 1, the linked wait with its fetches and stores included, and
+       the zone RAM to the end of phase 2. The scrub never runs in that time.
+     - specification, Frame-tag scrub. ``test=linked`` and ``test=long_pause`` (linked
+       half) with the scrub present.
+   * - 33
+     - "The rest of the word is undefined, because nothing reads it" was wrong. The
+       pixel path, the generator and the host read such words, and rely on masking by age.
+     - low
+     - The specification states the invariant that every reader masks every field by the
+       word's age and that phase 2 reads only words of phase 1 in the same build. Only the
+       tag is defined.
+     - specification, Frame-tag scrub. ``make reset-x`` (no control output unknown after
+       reset) on the ECO's netlist.
+   * - 34
+     - The interface specification credited the bound to the horizontal blanking, which
+       gives the zone RAM at most one step a line and none in a one-line frame.
+     - low
+     - The bound is stated from the T - W + 25 clocks between a frame's last pixel and its
+       scene-cut test.
+     - interface specification, Statistics after a long pause
+   * - 35
+     - The new reset statements and rows of requests that meet were given in internal
+       terms that no test at the pins can see, and a scrub write can still happen in the
+       first clock of the unit's reset.
+     - low
+     - The step rules are in the specification, the interface rows give outcomes at the
+       pins, and the specification states the harmless write in the first reset clock.
+     - interface specification, Where requests meet. ``test=scrub`` (each reset alone in
+       mid-scrub, an access in the first clock after each reset).
+   * - 36
+     - The LAST_MEAN same-clock case had no edge at the pins, and is reachable only for
+       narrow frames, since a ``vi_sof`` is accepted only from T + W + 64 clocks after the
+       last ``vi_sol``.
+     - medium
+     - The interface specification gives the edges of the rule at the pins, the widths at
+       which they can be reached, and a run at the edge and one clock to either side.
+     - ``test=last_mean``, which fails on release 1.0's RTL and on the planted fault
+       ``last_mean_pending``.
+   * - 37
+     - The status text said that LAST_MEAN is updated by the scene-cut test, and "they stay
+       unchanged" in linked mode could be read to include OWN_CUT and LAST_MAX.
+     - low
+     - LAST_MEAN is updated when the division ends, about 40 clocks after the test, and
+       the linked-mode sentence names SCENE_CUT and SCENE_CUTS.
+     - interface specification, Status and counters, and specification, step 2
+   * - 38
+     - The reason given for the LAST_MEAN decision claimed that a host can apply the rule,
+       although it cannot see where a ``vi_sof`` fell against the test.
+     - low
+     - The reason is consistency with the written rule. The specification states that the
+       mean is status only and that after SHORT_BLANK or LINK_LATE, LAST_MEAN can belong
+       to an earlier frame than LAST_MAX and OWN_CUT.
+     - specification, Statistics and curve generator
+   * - 39
+     - The state at release and review row 25 still called the tag wrap open, and the
+       change was described as an RTL edit although it is an ECO patch.
+     - low
+     - The change is described as release 1.1's ECO patch, row 25 names its fix and
+       cover, and the state at release follows release 1.1.
+     - specification, Frame-tag scrub and State at release
+   * - 40
+     - Nothing at the pins showed the scrub working, since it becomes visible only after
+       256 frames without a phase 1.
+     - medium
+     - A run of more than 256 accepted frames without a phase 1 for each cause, in which
+       some bins and zones are written once and then left for exactly 255 frames, is
+       checked against the model, with a planted fault that turns the scrub off.
+     - ``test=long_pause``, which fails on release 1.0's RTL and on ``scrub_off``
 
 Items not taken as faults
 =========================

@@ -336,9 +336,10 @@ read in two frames can come from different transfers. HIST_OWN_HI and HIST_OWN_L
 consistent with each other, because they hold one fetch until the next.
 
 FRAME_COUNT counts every accepted frame when the line timer ends it, T clocks after its
-last ``vi_sol``. OWN_CUT, LAST_MEAN and LAST_MAX are updated by the frame's scene-cut
-test, and SCENE_CUT and SCENE_CUTS when the decision for the curve is taken (at the end
-of the test, or at LINK_GO in linked mode). In linked mode they stay unchanged when the
+last ``vi_sol``. OWN_CUT and LAST_MAX are updated at the end of the frame's scene-cut
+test, LAST_MEAN when the division of the mean ends, about 40 clocks later, and SCENE_CUT
+and SCENE_CUTS when the decision for the curve is taken (at the end of the test, or at
+LINK_GO in linked mode). In linked mode SCENE_CUT and SCENE_CUTS stay unchanged when the
 build is abandoned before LINK_GO. Otherwise a frame whose build is abandoned follows the
 rule of the section on blanking below the minimum. After a pixel reset the last frame's
 zone sums count as zero, so the first frame is a scene cut only if enough of its zones
@@ -359,9 +360,10 @@ frame tags of old words from wrapping (specification, Frame-tag scrub). No word 
 256 or more accepted frames earlier counts as the current frame's or as the last
 frame's, so the counts, zone sums and maxima, OWN_CUT, LAST_MEAN, LAST_MAX, the
 scene-cut decision and the first curve built after the pause are those of the frames
-themselves. The scrub uses only clocks in which the RAM is otherwise idle, changes no
-output and no register, and needs no more than the minimum horizontal blanking of 16
-clocks.
+themselves. The scrub uses only clocks in which the RAM is otherwise idle, and changes no
+output pixel, count, sum, maximum or status register. It needs no more than the minimum
+line timing: the T - W + 25 clocks between a frame's last valid pixel and its scene-cut
+test give every RAM at least 8 steps, where 2 would be enough.
 
 Linked mode
 ===========
@@ -548,24 +550,16 @@ STATUS sticky bit                W1C write and a set in the same      the set wi
 zone RAM                         zone update and the generator's      never meet with the minimum blanking, below it
                                  test, phase 1 or phase 2             the build is abandoned, or in phase 2 the
                                                                       zone updates are lost
-histogram bin (1.1)              scrub step and a pixel update of     never meet: a pixel at the histogram's input
-                                 the same bin                         abandons a step before its write, and its own
-                                                                      read comes after any write of the step
-histogram bin (1.1)              scrub step and same-bin forwarding   never meet: a step needs an empty pipeline, so
-                                                                      no count is forwarded across a step
-zone word (1.1)                  scrub step and a zone update         never meet: a pixel or a finished run abandons
-                                                                      a step before its write
-histogram or zone RAM (1.1)      scrub step and the generator         the generator first: a step that meets a clock
-                                 (scene-cut test, sum, phase 1,       in which the generator holds the RAM is
-                                 linked access, phase 2, post-reset   abandoned without its write, and repeated once
-                                 clear)                               the generator has released the RAM
-histogram or zone RAM (1.1)      scrub step and an accepted           a word of age 2 or more stays at age 2 or more:
-                                 ``vi_sof`` between its read and      the age test uses the frame index of its clock,
-                                 its write                            the write carries that of its own clock minus 2
-histogram or zone RAM (1.1)      scrub step and a pixel reset         the step is abandoned, the scrub starts again at
-                                                                      word 0, and the post-reset window clears every
-                                                                      word
-histogram or zone RAM (1.1)      scrub step and a ring reset          no effect
+histogram bin (1.1)              scrub and pixel updates of the       every valid pixel counted exactly once, with or
+                                 same bin, with or without            without forwarding
+                                 forwarding
+zone word (1.1)                  scrub and zone updates               every run added exactly once
+histogram or zone RAM (1.1)      scrub and the generator (scene-cut   the generator's results and the partner counts
+                                 test, sum, linked fetches and        as without the scrub
+                                 partner stores, phase 1, phase 2,
+                                 post-reset clear)
+histogram or zone RAM (1.1)      scrub and an accepted ``vi_sof``     statistics as without the scrub
+histogram or zone RAM (1.1)      scrub and a pixel or ring reset      as the reset rules state, the scrub adds nothing
 ===============================  ===================================  ================================================
 
 Known limitations

@@ -306,38 +306,62 @@ build. From release 1.1 each of the two RAMs has a scrub that prevents it. The s
 walks through the words in address order, one step a word, and in each step reads the
 word and, if its age is 2 or more, rewrites its tag as the current frame index minus 2.
 Such a word counts as zero before and after the step, so the scrub changes no count, sum,
-maximum, status register or output pixel. Release 1.0 has no scrub.
+maximum, status register or output pixel. Release 1.0 has no scrub, and release 1.1
+adds it as a functional ECO on release 1.0's routed database.
 
 A step takes three consecutive idle clocks of its RAM. The first reads the word, which
 arrives through the RAM wrapper's output register two clocks later, and the third tests
 its age and writes it, or leaves it for a word of age 0 or 1. A step that meets a clock
-that is not idle is abandoned without a write and repeated from its read. After a completed step the
-scrub moves to the next word, from the last word back to word 0 (128 bins, and 256 zone
-words over both halves). The write carries the frame index minus 2 of its own clock as
-the tag, and the rest of the word is undefined, because nothing reads it before a pixel,
-phase 1 or the host writes the word whole.
+that is not idle is abandoned without a write and repeated from its read. After a
+completed step the scrub moves to the next word, from the last word back to word 0 (128
+bins, and 256 zone words over both halves). Only the tag of a scrubbed word is defined,
+as the frame index minus 2 of the write clock. The rest is whatever the pixel path's
+write data holds in that clock. That is safe because every reader masks every field of a
+word by its age, and phase 2 reads only the words that phase 1 wrote in the same build.
 
 A clock is idle for the histogram when the generator does not hold the register file, no
-valid pixel is at the histogram's input, and its read-increment-write pipeline is empty.
-It is idle for the zone RAM when the generator does not hold the RAM, no valid pixel is at
-the zone statistics' input in this clock or the one before, no finished run waits, and
-the read-modify-write pipeline is empty. So a pixel's update never falls between the read
-and the write of a step, no pixel is forwarded across a step, and the scrub and the pixel
-path never use a port in the same clock. The scrub runs in horizontal blanking, after
-the last line of each frame until the scene-cut test starts, and in vertical blanking
-while the generator is idle. A pixel reset ends any step and returns the scrub to word
-0, and the post-reset window then clears every word. The ring reset does not reach it.
+valid pixel is at the histogram's input, and no pixel is in the read, data, add or write
+stage of its pipeline. A pixel at the input in clock c reads in c + 1 and writes in
+c + 4, so the register file is idle from c + 5 at the earliest, and a step never reads a
+bin in the clock in which a pixel writes it. A clock is idle for the zone RAM when the
+generator does not hold the RAM, no valid pixel is at the zone statistics' input in this
+clock or the one before, no finished run waits, and the read-modify-write pipeline is
+empty. The generator holds the register file from the first clock of the scene-cut test
+to the end of phase 1, including the linked wait and its fetches and partner stores, and
+holds the zone RAM from the first clock of the test to the end of phase 2. Both are held
+in the post-reset clear. So a pixel's update, a run's update or a partner store never
+falls between the read and the write of a step, no count is forwarded across a step, and
+the scrub and any other request never use a port in the same clock.
 
-The bound follows from the gap after the last line. The generator starts T clocks after
-the last ``vi_sol``, at least 16 clocks after the last valid pixel, and the RAMs see that
-pixel 3 clocks after the input does. With the 24 clocks of the drain, each RAM has at least
-37 clocks before the scene-cut test, of which the zone statistics' last runs take at most
-12. So every frame that ends while the generator is idle completes at least 8 steps in
-each RAM, which is the case for every frame of a pause without a phase 1 but possibly the
-first. A pass then takes at most 32 accepted frames in the zone RAM and 16 in the
-histogram, a word of age 2 or more is set back to age 2 at least once in that time, and
-no word reaches age 256. After a pause of any length without a phase 1, no word written
-256 or more accepted frames earlier counts as current or as the last frame's.
+A pixel reset returns the scrub to word 0 with no step in progress at the first edge
+that the unit's reset acts on. A write in the clock in which the unit's reset is first
+low can still happen, which is harmless because it writes age 2 and the post-reset
+window then clears every word.
+
+The bound follows from the gap after the last line of a frame. The line timer ends the
+frame T clocks after its last ``vi_sol``, which is T - W + 1 clocks (at least 17) after
+its last valid pixel, and the drain adds 24 clocks. The RAMs see the last pixel 3 clocks
+after the input does, so each has T - W + 22 clocks (at least 38) from the last pixel at
+its input to the first clock of the scene-cut test. For W = 16, T = 32 and the last pixel
+at the RAMs in clock 50, the test starts in clock 88:
+
+=======================  ============================  ===================  =====
+RAM                      last use by the pixel path    idle clocks          steps
+=======================  ============================  ===================  =====
+histogram                write of the last pixel, 54   55 to 87, 33         11
+zone RAM                 write of the last run, by 62  63 to 87, 25         8
+=======================  ============================  ===================  =====
+
+The zone RAM's last use allows for two runs that end one clock apart at the end of the
+line. A word must be revisited within 253 accepted frames, which at least 2 zone steps
+and 1 histogram step in every frame would give. Every frame that ends while the
+generator is idle completes at least 8 steps in the zone RAM and 11 in the histogram,
+and that is every frame of a pause without a phase 1 except possibly the first. A pass
+then takes at most 33 accepted frames in the zone RAM and 13 in the histogram, a word of
+age 2 or more is set back to age 2 at least once in that time, and no word reaches age
+256. After a pause of any length without a phase 1, no word written 256 or more
+accepted frames earlier counts as current or as the last frame's. The horizontal
+blanking between lines adds steps, but the bound does not need it.
 
 The counters are sized for the largest frame, a half of 8K60 with 3,840 x 4,320 =
 16,588,800 pixels. The own count of one bin fits its 24 bits (2^24 is 16,777,216), and
@@ -376,8 +400,8 @@ The generator starts when the line timer ends the frame, T clocks after its last
    zones have changed. In parallel the generator sums the 128 bins into the pixel count
    N and forms one reciprocal of it with a sequential divider. Then the same divider forms
    the frame's mean, the sum of the zone sums (each and the total saturated at 36 bits)
-   divided by the pixel count and capped at 4,095. The maximum, the mean and the decision
-   go to the status registers.
+   divided by the pixel count and capped at 4,095, about 40 clocks after the test. The
+   maximum, the mean and the decision go to the status registers.
 3. In linked mode, a wait for the host's exchange (see the interface specification).
 4. A wait until the last output pixel of the frame has left, since phase 1 reads the
    curve that the output is still using.
@@ -416,15 +440,16 @@ lets it finish, with the output's reads first, and the new frame's zone updates 
 dropped until it ends. Both set SHORT_BLANK, or LINK_LATE in linked mode.
 
 An abandon also stops the division of the mean, so LAST_MEAN is reported only when the
-division finished before the ``vi_sof``. In release 1.0 a ``vi_sof`` in the last clock of
-the scene-cut test broke that rule. The test set the mean pending in the same clock in
-which the abandon cleared it, the set won, and the mean was divided in idle and reported
-about 40 clocks into the next frame. We kept the interface specification's rule and
-changed the RTL in release 1.1, so that the abandon wins. The rule is the one that a
-host can apply, since every other result of an abandoned build is either reported at the
-``vi_sof`` or not at all, and the exception was an accident of two assignments to one
-register in one clock, not a decision. Its value was the right mean, so no release 1.0
-picture is affected.
+division finished before the ``vi_sof``, which the interface specification states. In
+release 1.0 a ``vi_sof`` in the last clock of the scene-cut test broke that rule. The
+test set the mean pending in the same clock in which the abandon cleared it, the set won,
+and the mean was divided in idle and reported about 40 clocks into the next frame. We
+hold the RTL to be wrong and the interface specification right, because the written rule
+was the intent and the exception came from two assignments to one register in one clock,
+not from a decision. Release 1.1's ECO patch lets the abandon win, which moves the
+boundary of the rule by one clock and changes nothing else. The mean is status only and
+feeds no curve. A host that sees SHORT_BLANK or LINK_LATE must allow that LAST_MEAN can
+belong to an earlier frame than LAST_MAX and OWN_CUT, under either release.
 
 The minimum vertical blanking follows from this sequence. The line timer ends the frame
 T clocks after its last ``vi_sol``, about T - W clocks after its last valid pixel, and
