@@ -138,11 +138,14 @@ the build is abandoned and the curve in use is kept for the next frame. The fram
 is still counted in FRAME_COUNT. Its OWN_CUT, LAST_MAX and, outside linked mode,
 SCENE_CUT and SCENE_CUTS are reported if the scene-cut test had finished before that
 ``vi_sof``, and LAST_MEAN if its division had also finished, about 40 clocks later.
-Registers not reported keep their earlier values. A ``vi_sof`` that reaches the generator
-in the last clock of the scene-cut test counts as coming after the test and before the
-division, so OWN_CUT, LAST_MAX and, outside linked mode, SCENE_CUT and SCENE_CUTS are
-reported, and LAST_MEAN keeps its earlier value. Release 1.0 reports LAST_MEAN in that
-case too, about 40 clocks after the ``vi_sof``, which release 1.1 corrects.
+Registers not reported keep their earlier values. Counted from the last ``vi_sol`` of the
+frame, a ``vi_sof`` sampled before T + 286 clocks reports nothing of the frame, one from
+T + 286 to T + 323 reports all but LAST_MEAN, and one from T + 324 on reports LAST_MEAN
+too. A ``vi_sof`` at T + 286 reaches the generator in the last clock of the scene-cut
+test, which counts as coming after the test and before the division. Release 1.0 reports
+LAST_MEAN in that one case too, about 40 clocks after the ``vi_sof``, which release 1.1
+corrects. Since a ``vi_sof`` is accepted only from T + W + 64, these edges can be met
+only with W up to 208 (T counts as 3,889 for a one-line frame).
 
 If the ``vi_sof`` comes after the rewrite has started, the rewrite runs to its end, with
 output reads having priority. The first output pixels of the new frame can read a mix of
