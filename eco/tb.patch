@@ -1,0 +1,211 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -63,7 +63,9 @@
+   "bench": {
+     "top": "itm_tb",
+     "files": [
+-      "tb/itm_tb.sv"
++      "tb/itm_tb.sv",
++      "tb/itm_tb_checks.sv",
++      "tb/itm_scrub_monitor.sv"
+     ],
+     "inc": [],
+     "data": [
+@@ -79,7 +81,10 @@
+       "+test=ring",
+       "+test=stats",
+       "+test=linked",
+-      "+test=workload"
++      "+test=workload",
++      "+test=long_pause",
++      "+test=scrub",
++      "+test=last_mean"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff -ruN a/tb/itm_scrub_monitor.sv b/tb/itm_scrub_monitor.sv
+--- /dev/null
++++ b/tb/itm_scrub_monitor.sv
+@@ -0,0 +1,104 @@
++// Counts of the frame-tag scrub's steps for the run record, which decide no pass or fail
++
++module itm_scrub_monitor #(
++  parameter string NAME = "scrub",
++  parameter int ADDRESS_BITS = 7
++) (
++  input logic                    clk,
++  input logic                    rst_n,
++  input logic                    port_select,
++  input logic                    pixel_valid,
++  input logic [ADDRESS_BITS-1:0] pixel_address,
++  input logic                    idle,
++  input logic                    waiting,
++  input logic                    ready,
++  input logic                    write,
++  input logic [ADDRESS_BITS-1:0] address
++);
++
++  int steps = 0;
++  int writes = 0;
++  int wraps = 0;
++  int by_reset = 0;
++  int by_generator = 0;
++  int by_pixel = 0;
++  int by_pixel_second = 0;
++  int by_pixel_third = 0;
++  int by_pixel_same = 0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      if (waiting || ready) begin
++        by_reset <= by_reset + 1;
++      end
++    end
++    else if (idle && ready) begin
++      steps <= steps + 1;
++      if (write) begin
++        writes <= writes + 1;
++      end
++      if (address == '1) begin
++        wraps <= wraps + 1;
++      end
++    end
++    else if (!idle && (waiting || ready)) begin
++      if (port_select) begin
++        by_generator <= by_generator + 1;
++      end
++      else begin
++        by_pixel <= by_pixel + 1;
++        if (waiting) begin
++          by_pixel_second <= by_pixel_second + 1;
++        end
++        else begin
++          by_pixel_third <= by_pixel_third + 1;
++        end
++        if (pixel_valid && pixel_address == address) begin
++          by_pixel_same <= by_pixel_same + 1;
++        end
++      end
++    end
++  end
++
++  // Printed in the clock before the bench's verdict, so that the verdict stays the last line
++  always @(posedge clk) begin
++    if (itm_tb.now == itm_tb.end_clock) begin
++      $display("SCRUB %s: %0d steps, %0d writes, %0d wraps, abandoned by a pixel %0d (second clock %0d, third %0d, same word %0d), by the generator %0d, by a reset %0d",
++               NAME, steps, writes, wraps, by_pixel, by_pixel_second, by_pixel_third, by_pixel_same, by_generator, by_reset);
++    end
++  end
++
++endmodule
++
++// The zone statistics' pixel may end a run into any zone, so no word is compared there
++bind itm_histogram itm_scrub_monitor #(
++  .NAME         ("histogram"),
++  .ADDRESS_BITS (7)
++) u_scrub_monitor (
++  .clk           (clk),
++  .rst_n         (rst_n),
++  .port_select   (port_select),
++  .pixel_valid   (luma_valid),
++  .pixel_address (luma[11:5]),
++  .idle          (u_scrub.idle),
++  .waiting       (u_scrub.waiting),
++  .ready         (u_scrub.ready),
++  .write         (u_scrub.write),
++  .address       (u_scrub.address)
++);
++
++bind itm_zone_stats itm_scrub_monitor #(
++  .NAME         ("zone RAM"),
++  .ADDRESS_BITS (8)
++) u_scrub_monitor (
++  .clk           (clk),
++  .rst_n         (rst_n),
++  .port_select   (port_select),
++  .pixel_valid   (1'b0),
++  .pixel_address (8'd0),
++  .idle          (u_scrub.idle),
++  .waiting       (u_scrub.waiting),
++  .ready         (u_scrub.ready),
++  .write         (u_scrub.write),
++  .address       (u_scrub.address)
++);
+diff -ruN a/tb/itm_tb_checks.sv b/tb/itm_tb_checks.sv
+--- /dev/null
++++ b/tb/itm_tb_checks.sv
+@@ -0,0 +1,73 @@
++// Assertions bound into the RTL from the testbench, so that synthesis never sees them
++
++// The histogram's register file returns unknown data for a read of the word being
++// written. The ports of its wrapper carry every access, the scrub's included.
++module itm_histogram_check (
++  input logic       clk,
++  input logic       rst_n,
++  input logic       read,
++  input logic [6:0] read_address,
++  input logic       write,
++  input logic [6:0] write_address
++);
++
++  // Armed by the first reset, because rst_n is a register that can start released
++  logic armed = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      armed <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (armed && rst_n) begin
++      assert (!(read && write && read_address == write_address))
++        else $error("itm_histogram: read and write of bin %0d in one clock", read_address);
++    end
++  end
++
++endmodule
++
++// The two RGB macros share one address, so a line buffer read and write never fall in
++// one clock
++module itm_rgb_linebuf_check (
++  input logic clk,
++  input logic rst_n,
++  input logic write_command,
++  input logic read_command
++);
++
++  logic armed = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      armed <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (armed && rst_n) begin
++      assert (!(write_command && read_command))
++        else $error("itm_rgb_linebuf: read and write in one clock");
++    end
++  end
++
++endmodule
++
++// A netlist has neither module, and the binds then have no target
++bind itm_histogram itm_histogram_check u_check (
++  .clk           (clk),
++  .rst_n         (rst_n),
++  .read          (u_sram.read),
++  .read_address  (u_sram.read_address),
++  .write         (u_sram.write),
++  .write_address (u_sram.write_address)
++);
++
++bind itm_rgb_linebuf itm_rgb_linebuf_check u_check (
++  .clk           (clk),
++  .rst_n         (rst_n),
++  .write_command (write_command),
++  .read_command  (read_command)
++);
