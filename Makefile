@@ -335,4 +335,4 @@ RESET_X_NETLIST ?= $(BUILD_DIR)/6_final.v
 include tests/verify.mk
 include tests/scan.mk
 include tests/equiv.mk
-include tests/eco1_cases.mk
+include tests/eco1_bench.mk

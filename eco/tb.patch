@@ -1,18 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,9 @@
-   "bench": {
-     "top": "itm_tb",
-     "files": [
--      "tb/itm_tb.sv"
-+      "tb/itm_tb.sv",
-+      "tb/itm_tb_checks.sv",
-+      "tb/itm_scrub_monitor.sv"
-     ],
-     "inc": [],
-     "data": [
-@@ -79,7 +81,10 @@
+@@ -79,7 +79,10 @@
        "+test=ring",
        "+test=stats",
        "+test=linked",
