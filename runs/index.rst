@@ -47,3 +47,4 @@ The records of the runs that decided something:
    h01_handoff
    c01_clock_check
    m02_mutants
+   e01_long_pause
