@@ -222,7 +222,7 @@ diff -ruN a/tb/itm_tb_checks.sv b/tb/itm_tb_checks.sv
 +
 +endmodule
 +
-+// A netlist has none of these modules, and the binds then have no target
++// Binds
 +bind itm_histogram itm_histogram_check u_check (
 +  .clk           (clk),
 +  .rst_n         (rst_n),

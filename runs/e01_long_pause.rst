@@ -84,21 +84,26 @@ both modes::
 
 That is LAST_MEAN 3,429 (the bright frame's) for 735, and 3,427 for 734 in linked mode.
 
-Sign-off on the ECO copy, with a configuration of our own that includes the ECO's locked
-limits, points ``design`` at the copy's design.json and lists the two faults below::
+Sign-off ran on the ECO copy with a configuration in the build folder, not committed,
+which includes the ECO's locked limits, points ``design`` at the copy's design.json and
+lists the two faults below::
 
     signoff run build/eco1_bench.toml --only design,bench,coverage,faults -j 4 --out build/signoff/eco1_faults
 
     PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        15 of 15 items passed, 36 s
-    PASS  coverage     3 of 3 items passed, 40 s
-    PASS  faults       2 of 2 items passed, 43 s
+    PASS  bench        15 of 15 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 42 s
+    PASS  faults       2 of 2 items passed, 42 s
 
 Its simulation time for all eleven runs is 5.0 s (``rtl_simulation_s``), against 40 s.
 Coverage is 99.7% of lines (1,229 of 1,233) and 98.4% of branches (567 of 576). The
 faults are ``eco/faults/scrub_off.patch`` (the scrub never writes), caught by
 ``test=long_pause``, and ``eco/faults/last_mean_pending.patch`` (the set of the mean wins
-over the abandon again), caught by ``test=last_mean``.
+over the abandon again), caught by ``test=last_mean``. Of the mutants of the ECO copy in the
+default draw, 28 of 30 over all modules and 18 of 20 in control logic were caught (bars 26
+and 14). Three of them lie in the scrub or its idle term, and all three were caught::
+
+    signoff run build/eco1_bench.toml --only mutants -j 4 --out build/signoff/eco1_mutants
 
 Assertions and the scrub's counts
 =================================
@@ -146,8 +151,7 @@ abandoned builds now come before each frame of one-bin lines.
 Not checked
 ===========
 
-* Gate-level runs of the three new runs, and mutants of the ECO copy, were not part of
-  these runs.
+* Gate-level runs of the three new runs were not part of these runs.
 * The same-word count of the zone RAM is not measured, because a pixel can end a run into
   any zone, and the histogram's steps met a pixel of their own bin only 4 times in
   ``test=scrub``.
