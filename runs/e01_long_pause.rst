@@ -7,9 +7,10 @@ in the last clock of the scene-cut test keep LAST_MEAN. The bench gets three run
 written from the specification and the interface specification before the patched RTL
 was read: ``test=long_pause``, ``test=scrub`` and ``test=last_mean``. Their case files
 come from the patched generator (``eco/model.patch``), and ``eco/tb.patch`` adds them to
-the copy's design.json. We ran them on the ECO copy and on a copy that has only the bench
-and model patches, that is on release 1.0's RTL, which both runs aimed at the change must
-fail.
+the copy's design.json. ``test=scrub`` was changed once after the scrub's counts had been
+seen (below). We ran the runs on the ECO copy and on a copy that has only the bench and
+model patches, that is on release 1.0's RTL, where ``test=long_pause`` and
+``test=last_mean`` must fail.
 
 The long pause
 ==============
@@ -54,8 +55,8 @@ abandons a bright frame at T + 285, 286, 287 and 386 outside linked mode and at 
 Results
 =======
 
-The copies were made the way ``make eco1-source`` makes them, with design.json copied
-and patched as well, from ``eco/rtl.patch`` of the RTL change at commit c7dc638 and this
+The copies were made as ``make eco1-source`` is meant to make them, with rtl/, tb/,
+model/, tests/cases and design.json copied and the patches applied, from ``eco/rtl.patch`` of the RTL change at commit c7dc638 and this
 commit's ``eco/tb.patch`` and ``eco/model.patch``. In each copy::
 
     bash tests/run_bench.sh
@@ -113,9 +114,9 @@ The histogram's and the RGB line buffer's assertions are bound in from
 reset. The histogram's checks the ports of the register file's wrapper, so it sees the
 scrub's reads and writes. A third assertion, bound into both RAMs' units, fires when a
 scrub step writes a word that something else has written since the step's read,
-including in the clock of that read. Sign-off's ``design`` check counts a ``bind`` as the bench
-reaching inside the design (``fail bench/inside: 4 places where the bench reaches inside
-the design``), so the bound files are not in design.json's bench, and
+including in the clock of that read. Sign-off's ``design`` check counts a ``bind`` as
+the bench reaching inside the design (``fail bench/inside: 4 places where the bench
+reaches inside the design``), so the bound files are not in design.json's bench, and
 ``make eco1-bench-checks`` builds the bench with them instead.
 
 ========================================================  ==============================
@@ -128,9 +129,9 @@ histogram and line buffer assertions beside the RTL's     in every run, from the
 own                                                       assertion, never a bound one
 ``make eco1-bench-checks-fails``, the ECO copy without    the bound histogram assertion
 same-bin forwarding                                       fires in all 11 runs
-the ECO copy with the histogram's scrub idle while a      the histogram assertion fires
-pixel's write is due                                      in 4 runs, the scrub
-                                                          and the long pause among them
+a throwaway ECO copy whose histogram scrub is idle        the histogram assertion fires
+while a pixel's write is due (``~write_valid`` left out)  in 4 runs, the scrub and the
+                                                          long pause among them
 ========================================================  ==============================
 
 A monitor bound in with the assertions prints how often each scrub's steps ended. It
