@@ -352,8 +352,9 @@ Fourth round: frame-tag scrub
      - A pixel at the input in clock c writes in c + 4, and the register file is idle
        from c + 5 at the earliest. A bound assertion checks that no scrub write follows
        another write of the same word since the step's read.
-     - specification, Frame-tag scrub. The bench's bound scrub assertion in every run,
-       ``test=scrub`` (pixels of one bin at every phase of a step).
+     - specification, Frame-tag scrub. The scrub assertion, bound in from the bench in all
+       eleven runs of ``make eco1-bench-checks``, and ``test=scrub`` (pixels of one bin at
+       every phase of a step).
    * - 32
      - Linked fetches and partner stores were not in the idle rule. A step between a
        partner store and its own write would lose the partner count, and the two
