@@ -1,9 +1,4 @@
 # Local proof of the netlist patch: release 1.0's final netlist with the patch spliced in, against the resynthesized patched RTL
-"""Both netlists are cut at every register and macro, so that each register's QN and
-each macro output becomes a free input shared by name, and each register's D pin and
-macro input becomes an output. A combinational miter over the chosen outputs then
-holds for every state, reachable or not. This is a development aid ahead of sign-off's
-equivalence check, and it compares D pins in functional mode only (scan enable at 0)."""
 import argparse
 import glob
 import json
@@ -159,7 +154,9 @@ for driver, load in patch["conns"]:
 new_registers = [cell["name"] for cell in patch["cells"] if is_register(cell)]
 
 
-# Cut at registers and macros
+# Cut at registers and macros. Each QN and macro output becomes a free input shared by
+# name and each D pin and macro input an output, so the miter holds for every state. D
+# pins are compared as in functional mode, with scan enable at 0.
 def cut(netlist):
     rename = {}
     points = {}
@@ -243,7 +240,8 @@ with open(os.path.join(arguments.work, "points.txt"), "w") as handle:
     for index, point in enumerate(compared):
         handle.write(f"point_{index} {point}\n")
 
-# Miter over the compare points
+# Miter over the compare points. It is built without -ignore_gold_x, which made sat,
+# with no undefined-value modelling, pass a patch that lacked the LAST_MEAN fix.
 script = library_reads(True) + f"""
 read_verilog {arguments.work}/gold.v {arguments.work}/gate.v
 hierarchy -check
