@@ -185,7 +185,10 @@ for targets in sites["outputs"].values():
         instance, pin = unescape(target["pin"]).rsplit("/", 1)
         changed.add(f"macro:{instance}/{pin}" if pin != "D" else "next:" + instance)
 changed |= {"next:" + name for name in new_registers}
-compared = sorted(set(gold["points"]) & set(gate["points"])) if arguments.all else sorted(changed)
+one_sided = sorted(set(gold["points"]) ^ set(gate["points"]))
+if one_sided:
+    fail("registers or macro pins in one netlist only: " + " ".join(one_sided[:10]))
+compared = sorted(gold["points"]) if arguments.all else sorted(changed)
 missing = [point for point in compared if point not in gold["points"] or point not in gate["points"]]
 if missing:
     fail("compare points missing: " + " ".join(missing[:10]))
@@ -240,28 +243,52 @@ with open(os.path.join(arguments.work, "points.txt"), "w") as handle:
     for index, point in enumerate(compared):
         handle.write(f"point_{index} {point}\n")
 
-# Miter over the compare points. It is built without -ignore_gold_x, which made sat,
-# with no undefined-value modelling, pass a patch that lacked the LAST_MEAN fix.
+# Miter over the compare points, proved by ABC's cec. The miter is built without
+# -ignore_gold_x, which made yosys's sat, with no undefined-value modelling, pass a patch
+# that lacked the LAST_MEAN fix.
+miter_aiger = os.path.join(arguments.work, "miter.aig")
 script = library_reads(True) + f"""
 read_verilog {arguments.work}/gold.v {arguments.work}/gate.v
 hierarchy -check
 flatten gold gate
 opt_clean
-miter -equiv -flatten -make_outputs gold gate miter
+miter -equiv -flatten gold gate miter
 hierarchy -top miter
-sat -verify -prove trigger 0 -show-outputs -timeout 3000 miter
+techmap
+aigmap
+opt_clean
+write_aiger -zinit {miter_aiger}
 """
-status = run_yosys(script, "miter")
+if run_yosys(script, "miter") != 0:
+    fail(f"no miter, see {arguments.work}/miter.log")
+result = subprocess.run(["yosys-abc", "-c", f"read_aiger {miter_aiger}; &get; &cec -m"],
+                        capture_output=True, text=True)
+with open(os.path.join(arguments.work, "cec.log"), "w") as handle:
+    handle.write(result.stdout + result.stderr)
+verdicts = re.findall(r"Networks are ([A-Za-z ]+?)\.", result.stdout)
 print(f"check_patch: {len(compared)} points, {len(new_registers)} new registers, "
       f"{len(free)} free inputs")
-if status != 0:
-    values = {}
-    with open(os.path.join(arguments.work, "miter.log")) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) == 4 and re.match(r"\\(gold|gate)_point_\d+$", words[0]):
-                values[words[0][1:]] = words[1]
-    differing = [compared[index] for index in range(len(compared))
-                 if values.get(f"gold_point_{index}") != values.get(f"gate_point_{index}")]
-    fail("miter not proved, differing in the counterexample: " + " ".join(differing))
-print("check_patch: PASS every compared point is equal for every state")
+if result.returncode == 0 and verdicts and verdicts[-1] == "equivalent":
+    print("check_patch: PASS every compared point is equal for every state")
+    sys.exit(0)
+
+# A counterexample names the points that differ
+script = library_reads(True) + f"""
+read_verilog {arguments.work}/gold.v {arguments.work}/gate.v
+hierarchy -check
+flatten gold gate
+miter -equiv -flatten -make_outputs gold gate miter
+hierarchy -top miter
+sat -prove trigger 0 -show-outputs miter
+"""
+run_yosys(script, "counterexample")
+values = {}
+with open(os.path.join(arguments.work, "counterexample.log")) as handle:
+    for line in handle:
+        words = line.split()
+        if len(words) == 4 and re.match(r"\\(gold|gate)_point_\d+$", words[0]):
+            values[words[0][1:]] = words[1]
+differing = [compared[index] for index in range(len(compared))
+             if values.get(f"gold_point_{index}") != values.get(f"gate_point_{index}")]
+fail(f"cec says {verdicts[-1] if verdicts else 'nothing'}, differing in the counterexample: "
+     + " ".join(differing))

@@ -20,7 +20,7 @@ DESIGN_JSON=eco/netlist/sites.json BUILD_DIR="$eco/prove/patch" LIB_DIR="$librar
   yosys -c flow/synth.tcl > "$eco/prove/patch.log" 2>&1 || { tail -n 20 "$eco/prove/patch.log"; exit 1; }
 grep -A 40 "cells$" "$eco/prove/patch/reports/synth_stat.txt" | grep -B 40 -m 1 "Chip area"
 
-# Spliced start netlist against the full resynthesis
+# Spliced start netlist against the full resynthesis, at every register and macro input
 [ -f "$full" ] || { echo "prove: no resynthesized netlist at $full"; exit 1; }
 python3 eco/netlist/check_patch.py --sites eco/netlist/sites.json --final "$start/6_final.v" \
-  --patch "$eco/prove/patch/1_synth.v" --full "$full" --libs "$libraries" --work "$eco/prove/check"
+  --patch "$eco/prove/patch/1_synth.v" --full "$full" --libs "$libraries" --work "$eco/prove/check" --all
