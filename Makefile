@@ -143,7 +143,7 @@ define handoff_session
 endef
 
 handoff: $(HANDOFF_SUMS)
-$(eval $(call stamp,handoff,flow/handoff_abstract.tcl flow/handoff_model.tcl flow/eco_extract.tcl constraints/itm_func.sdc constraints/itm_shift.sdc scripts/cell_audit.py scripts/make_libs.py $(FINAL) $(GDS) $(LIBS)))
+$(eval $(call stamp,handoff,flow/handoff_abstract.tcl flow/handoff_model.tcl flow/handoff_constraints.tcl flow/eco_extract.tcl constraints/itm_func.sdc constraints/itm_shift.sdc scripts/cell_audit.py scripts/make_libs.py $(FINAL) $(GDS) $(LIBS)))
 $(HANDOFF_SUMS): $(STAMPS)/handoff
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	$(call handoff_session,flow/handoff_abstract.tcl,HANDOFF_DIR=$(HANDOFF),abstract)
@@ -153,17 +153,25 @@ $(HANDOFF_SUMS): $(STAMPS)/handoff
 	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS,model_SS)
 	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=TT,model_TT)
 	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF,model_FF)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=func HANDOFF_CORNER=SS,constraints_func_SS)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=func HANDOFF_CORNER=TT,constraints_func_TT)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=func HANDOFF_CORNER=FF,constraints_func_FF)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=shift HANDOFF_CORNER=SS,constraints_shift_SS)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=shift HANDOFF_CORNER=TT,constraints_shift_TT)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=shift HANDOFF_CORNER=FF,constraints_shift_FF)
 	cp $(GDS) $(HANDOFF)/itm.gds
-	cp constraints/itm_func.sdc constraints/itm_shift.sdc $(HANDOFF)/
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(HANDOFF)/itm.v | tee $(HANDOFF)/itm_cell_audit.txt | tail -n 1
 	cd $(HANDOFF) && sha256sum itm.* itm_* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
-# Timing models and abstract against the routed block at every corner
+# Timing models, abstract and constraints against the routed block at every
+# corner
 handoff-check: $(HANDOFF_SUMS) $(LIBS)
 	python3 scripts/handoff_check.py --views $(HANDOFF)
+	python3 scripts/handoff_constraints_check.py --views $(HANDOFF)
 
-# Copies of the views with one setup arc moved by 2 ps and one pin moved by
-# a track must fail.
+# Copies of the views must fail: one setup arc moved by 2 ps, one pin moved by
+# a track, and the functional constraints at SS with the helper sourced and
+# the budget of scan_out[16] moved by 1 ps.
 HANDOFF_BAD := $(HANDOFF)/check_fails
 handoff-check-fails: $(HANDOFF_SUMS) $(LIBS)
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
@@ -177,6 +185,15 @@ handoff-check-fails: $(HANDOFF_SUMS) $(LIBS)
 	grep -F 'FAIL TT vi_g[3] setup rise' $(HANDOFF_BAD)/check.log
 	grep -F 'FAIL LEF pin pix_clk' $(HANDOFF_BAD)/check.log
 	@echo "handoff_check failed on the edited arc and pin, as it must"
+	sed -e '2a source /opt/signoff/sdc.tcl' \
+		-e '/get_ports {scan_out\[16\]}\]$$/s/^set_output_delay 5000\.000 -clock /set_output_delay 5001.000 -clock /' \
+		$(HANDOFF)/itm_func_SS.sdc > $(HANDOFF_BAD)/itm_func_SS.sdc
+	@if python3 scripts/handoff_constraints_check.py --views $(HANDOFF) --constraints $(HANDOFF_BAD) \
+		--modes func --corners SS --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/constraints.log; then \
+		cat $(HANDOFF_BAD)/constraints.log; echo "handoff_constraints_check passed edited constraints"; exit 1; fi
+	grep -F 'FAIL func SS line 3 sources a file' $(HANDOFF_BAD)/constraints.log
+	grep -F 'FAIL func SS scan_out[16] setup' $(HANDOFF_BAD)/constraints.log
+	@echo "handoff_constraints_check failed on the sourced helper and the edited delay, as it must"
 
 # Clock tree figures on the routed design at every corner
 clock-check: $(FINAL) $(LIBS)
