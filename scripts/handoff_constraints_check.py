@@ -68,7 +68,8 @@ def session_slacks(side, corner, process, log):
     if status != 0 or f"CHECK_DONE {corner}" not in lines:
         tail = " | ".join(lines[-3:])
         raise RuntimeError(f"{side} session failed (exit {status}): {tail}")
-    unmatched = [line for line in lines if re.search(r"STA-\d+\] .*(not found|matches no)", line)]
+    # OpenROAD tags the timer's warnings STA-NNNN, and OpenSTA alone Warning NNNN.
+    unmatched = [line for line in lines if re.search(r"(STA-\d+\]|Warning \d+:) .*(not found|matches no)", line)]
     if unmatched:
         raise RuntimeError(f"{side} constraints match nothing: {unmatched[0]}")
     slacks = {}
