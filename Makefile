@@ -131,10 +131,23 @@ $(GDS): $(STAMPS)/gds
 
 # Hand-off views
 # GDS, abstract, timing models, netlist, parasitics, constraints and cell
-# audit of the final database, for chip integration
+# audit of a final database, for chip integration. The defaults build the
+# views of release 1.0. The views of another database take HANDOFF_DATABASE,
+# HANDOFF_GDS and an output folder HANDOFF of another name, given alike to
+# handoff and to its checks.
 .PHONY: handoff handoff-check handoff-check-fails
-HANDOFF := build/handoff
+HANDOFF_DATABASE ?= $(FINAL)
+HANDOFF_GDS ?= $(GDS)
+HANDOFF ?= build/handoff
 HANDOFF_SUMS := $(HANDOFF)/SHA256SUMS
+
+# The abstract and model scripts are frozen with 1.0. They read 6_final.odb
+# from BUILD_DIR, and their first line names build/itm/6_final.odb, which is
+# corrected after them for any other database.
+ifneq ($(notdir $(HANDOFF_DATABASE)),6_final.odb)
+$(error HANDOFF_DATABASE must be named 6_final.odb, the name that the abstract and model scripts read)
+endif
+HANDOFF_BUILD := $(patsubst %/,%,$(dir $(HANDOFF_DATABASE)))
 HANDOFF_OPENROAD := openroad -no_splash -exit -threads 4
 define handoff_session
 	$(2) $(HANDOFF_OPENROAD) $(1) > $(HANDOFF)/logs/$(3).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/$(3).log; exit 1; }
@@ -143,31 +156,34 @@ define handoff_session
 endef
 
 handoff: $(HANDOFF_SUMS)
-$(eval $(call stamp,handoff,flow/handoff_abstract.tcl flow/handoff_model.tcl flow/handoff_constraints.tcl flow/eco_extract.tcl constraints/itm_func.sdc constraints/itm_shift.sdc scripts/cell_audit.py scripts/make_libs.py $(FINAL) $(GDS) $(LIBS)))
-$(HANDOFF_SUMS): $(STAMPS)/handoff
+
+# One stamp for each output folder
+$(eval $(call stamp,$(notdir $(HANDOFF)),flow/handoff_abstract.tcl flow/handoff_model.tcl flow/handoff_constraints.tcl flow/eco_extract.tcl constraints/itm_func.sdc constraints/itm_shift.sdc scripts/cell_audit.py scripts/make_libs.py $(HANDOFF_DATABASE) $(HANDOFF_GDS) $(LIBS)))
+$(HANDOFF_SUMS): $(STAMPS)/$(notdir $(HANDOFF))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
-	$(call handoff_session,flow/handoff_abstract.tcl,HANDOFF_DIR=$(HANDOFF),abstract)
-	$(call handoff_session,flow/eco_extract.tcl,ECO_DATABASE=$(FINAL) ECO_SPEF=$(HANDOFF)/itm_SS.spef,extract)
+	$(call handoff_session,flow/handoff_abstract.tcl,BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF),abstract)
+	$(call handoff_session,flow/eco_extract.tcl,ECO_DATABASE=$(HANDOFF_DATABASE) ECO_SPEF=$(HANDOFF)/itm_SS.spef,extract)
 	ln $(HANDOFF)/itm_SS.spef $(HANDOFF)/itm_TT.spef
 	ln $(HANDOFF)/itm_SS.spef $(HANDOFF)/itm_FF.spef
-	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS,model_SS)
-	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=TT,model_TT)
-	$(call handoff_session,flow/handoff_model.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF,model_FF)
-	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=func HANDOFF_CORNER=SS,constraints_func_SS)
-	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=func HANDOFF_CORNER=TT,constraints_func_TT)
-	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=func HANDOFF_CORNER=FF,constraints_func_FF)
-	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=shift HANDOFF_CORNER=SS,constraints_shift_SS)
-	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=shift HANDOFF_CORNER=TT,constraints_shift_TT)
-	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL) HANDOFF_MODE=shift HANDOFF_CORNER=FF,constraints_shift_FF)
-	cp $(GDS) $(HANDOFF)/itm.gds
+	$(call handoff_session,flow/handoff_model.tcl,BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS,model_SS)
+	$(call handoff_session,flow/handoff_model.tcl,BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=TT,model_TT)
+	$(call handoff_session,flow/handoff_model.tcl,BUILD_DIR=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF,model_FF)
+	sed -i '1s|from build/itm/6_final.odb|from $(HANDOFF_DATABASE)|' $(HANDOFF)/itm.lef $(HANDOFF)/itm_SS.lib $(HANDOFF)/itm_TT.lib $(HANDOFF)/itm_FF.lib
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_MODE=func HANDOFF_CORNER=SS,constraints_func_SS)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_MODE=func HANDOFF_CORNER=TT,constraints_func_TT)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_MODE=func HANDOFF_CORNER=FF,constraints_func_FF)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_MODE=shift HANDOFF_CORNER=SS,constraints_shift_SS)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_MODE=shift HANDOFF_CORNER=TT,constraints_shift_TT)
+	$(call handoff_session,flow/handoff_constraints.tcl,HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_MODE=shift HANDOFF_CORNER=FF,constraints_shift_FF)
+	cp $(HANDOFF_GDS) $(HANDOFF)/itm.gds
 	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(HANDOFF)/itm.v | tee $(HANDOFF)/itm_cell_audit.txt | tail -n 1
 	cd $(HANDOFF) && sha256sum itm.* itm_* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # Timing models, abstract and constraints against the routed block at every
 # corner
 handoff-check: $(HANDOFF_SUMS) $(LIBS)
-	python3 scripts/handoff_check.py --views $(HANDOFF)
-	python3 scripts/handoff_constraints_check.py --views $(HANDOFF)
+	python3 scripts/handoff_check.py --views $(HANDOFF) --database $(HANDOFF_DATABASE) --work $(HANDOFF)/check
+	python3 scripts/handoff_constraints_check.py --views $(HANDOFF) --database $(HANDOFF_DATABASE) --work $(HANDOFF)/check
 
 # Copies of the views must fail: one setup arc moved by 2 ps, one pin moved by
 # a track, and the functional constraints at SS with the helper sourced and
@@ -179,7 +195,7 @@ handoff-check-fails: $(HANDOFF_SUMS) $(LIBS)
 	python3 tests/edit_liberty_arc.py $(HANDOFF_BAD)/itm_TT.lib "vi_g[3]" setup_rising rise_constraint 2.0
 	awk '/^  PIN pix_clk$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$3 += 0.048; $$5 += 0.048; moved = 1 } { print }' \
 		$(HANDOFF)/itm.lef > $(HANDOFF_BAD)/itm.lef
-	@if python3 scripts/handoff_check.py --views $(HANDOFF) --models $(HANDOFF_BAD) --corners TT \
+	@if python3 scripts/handoff_check.py --views $(HANDOFF) --database $(HANDOFF_DATABASE) --models $(HANDOFF_BAD) --corners TT \
 		--work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/check.log; then \
 		cat $(HANDOFF_BAD)/check.log; echo "handoff_check passed a model with an edited arc"; exit 1; fi
 	grep -F 'FAIL TT vi_g[3] setup rise' $(HANDOFF_BAD)/check.log
@@ -188,7 +204,7 @@ handoff-check-fails: $(HANDOFF_SUMS) $(LIBS)
 	sed -e '2a source /opt/signoff/sdc.tcl' \
 		-e '/get_ports {scan_out\[16\]}\]$$/s/^set_output_delay 5000\.000 -clock /set_output_delay 5001.000 -clock /' \
 		$(HANDOFF)/itm_func_SS.sdc > $(HANDOFF_BAD)/itm_func_SS.sdc
-	@if python3 scripts/handoff_constraints_check.py --views $(HANDOFF) --constraints $(HANDOFF_BAD) \
+	@if python3 scripts/handoff_constraints_check.py --views $(HANDOFF) --database $(HANDOFF_DATABASE) --constraints $(HANDOFF_BAD) \
 		--modes func --corners SS --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/constraints.log; then \
 		cat $(HANDOFF_BAD)/constraints.log; echo "handoff_constraints_check passed edited constraints"; exit 1; fi
 	grep -F 'FAIL func SS line 3 sources a file' $(HANDOFF_BAD)/constraints.log
