@@ -47,3 +47,4 @@ The records of the runs that decided something:
    h01_handoff
    c01_clock_check
    m02_mutants
+   h02_handoff_constraints
