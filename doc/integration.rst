@@ -291,15 +291,21 @@ file                      content
 ``itm.v``                 the routed netlist without taps, fillers and decaps
 ``itm_SS.spef``           extracted parasitics of the routed wires, also as ``itm_TT.spef``
                           and ``itm_FF.spef``
-``itm_func.sdc``          the functional constraints as signed off
-``itm_shift.sdc``         the scan shift constraints as signed off
+``itm_func_SS.sdc``       the functional constraints at SS, with the port budgets counted
+                          from a register clock pin of that corner
+``itm_func_TT.sdc``       the same at TT
+``itm_func_FF.sdc``       the same at FF
+``itm_shift_SS.sdc``      the scan shift constraints at SS, likewise
+``itm_shift_TT.sdc``      the same at TT
+``itm_shift_FF.sdc``      the same at FF
 ``itm_cell_audit.txt``    cell audit of ``itm.v`` against the yield-approved list
 ``SHA256SUMS``            checksums of the files above
 ========================  ====================================================================
 
 The sessions that write them are ``flow/handoff_abstract.tcl`` (LEF and netlist),
-``flow/eco_extract.tcl`` (parasitics, as in the ECO stage) and ``flow/handoff_model.tcl``
-(one timing model a session). Their logs are in ``build/handoff/logs/``.
+``flow/eco_extract.tcl`` (parasitics, as in the ECO stage), ``flow/handoff_model.tcl``
+(one timing model a session) and ``flow/handoff_constraints.tcl`` (constraints, one mode
+and corner a session). Their logs are in ``build/handoff/logs/``.
 
 Abstract
 ========
@@ -322,7 +328,8 @@ every view would get the slow clock-to-output. The model holds, for each input, 
 and a hold value against the rising edge of its clock, for each output a clock-to-output
 table over the load, and for each clock the minimum and maximum insertion delay.
 
-The models are written from constraints derived from ``itm_func.sdc`` at run time
+The models are written from constraints derived from the functional mode's constraints
+(``constraints/itm_func.sdc``) at run time
 (``build/handoff/work/itm_func_model.sdc``):
 
 * The clock ports have no driving cell. ``write_timing_model`` would count its delay into
@@ -337,7 +344,7 @@ values include its load-dependent delay into the pin's own capacitance, about 1.
 SS. The models hold no derate and no uncertainty, which the SoC applies itself. The clock
 arrives at the model's clock pin with a sharp edge. Only the functional mode has a model.
 Its ``scan_in`` and ``scan_out`` arcs are those of the functional constraints, so scan
-shift at the SoC is timed with ``itm_shift.sdc`` on the netlist and parasitics.
+shift at the SoC is timed with the shift constraints on the netlist and parasitics.
 
 The model's area is that of the die (39,279.847 um2), not the sum of the cell areas that
 the tool writes.
@@ -349,10 +356,36 @@ The kit has one set of extraction rules, so sign-off and the ECO stage extract o
 time every corner on the same SPEF. The three hand-off SPEF files are the same
 extraction under the three corner names.
 
-Both constraint files source the sign-off command's port budget helper
-(``/opt/signoff/sdc.tcl``), which places each port budget at the mean clock arrival of the
-block's registers. An environment without it must replace ``at_mean_arrival`` by the
-arrival that the helper reports.
+Every port budget counts from the mean clock arrival at the block's registers (Port
+timing). In the mode constraints that sign-off reads (``constraints/itm_func.sdc`` and
+``itm_shift.sdc``), a helper of the sign-off command finds that arrival while the file is
+read. It picks the register clock pin whose arrival lies nearest the mean and gives it to
+every port delay of that clock as ``-reference_pin``. The hand-off constraints are written
+by OpenSTA's ``write_sdc`` once the helper has done so, in a session with the final
+database, its SPEF and one corner's libraries. They source no file and call no helper,
+and hold the same clocks, exceptions, derates, drivers and loads as the mode's
+constraints, written out port by port. Times are in ps and capacitances in fF, the units
+of the kit's libraries.
+
+The pin nearest the mean is not the same register at every corner, so each mode has one
+file for each corner. The SoC times the block at a corner with that corner's file,
+libraries and SPEF, for example ``itm_func_SS.sdc`` with ``itm_SS.spef`` and the SS
+libraries. The clocks are propagated, so the arrival at the reference pin comes from the
+netlist and its parasitics. Both modes use the same pins:
+
+======  ============  =========================================================
+corner  clock         reference pin
+======  ============  =========================================================
+SS      ``pix_clk``   ``u_spatial.u_mask.denominator[9]$_DFF_P_/CLK``
+SS      ``ring_clk``  ``u_ring.u_regs.u_config.staging[125]$_SDFFCE_PN0P_/CLK``
+TT      ``pix_clk``   ``cfg[87]$_SDFFE_PN0P_/CLK``
+TT      ``ring_clk``  ``u_ring.u_regs.shadows[28]$_SDFFE_PN0P_/CLK``
+FF      ``pix_clk``   ``u_spatial.u_mask.middle_d[4][7]$_DFF_P_/CLK``
+FF      ``ring_clk``  ``u_ring.u_regs.u_config.staging[15]$_SDFFCE_PN0P_/CLK``
+======  ============  =========================================================
+
+These are the pins of the database of r13 (run record *h02*), the same that sign-off
+chose in r13.
 
 Check of the views
 ==================
@@ -376,6 +409,33 @@ copy of the TT model (one setup value moved by 2 ps) and of the LEF (``pix_clk``
 one track) and expects the check to fail on both. The figures of the check on the
 database of run r13 are in its run record, and those of r12's database in the run
 record *h01: hand-off views of r12*.
+
+The same target checks the hand-off constraints (``scripts/handoff_constraints_check.py``).
+No file may source a file, name a folder of the sign-off command or call its helper. For
+each mode and corner, OpenSTA alone then reads the hand-off netlist, that corner's SPEF
+and the written file, as the SoC would. Beside it, OpenROAD reads the final database, the
+same SPEF and the mode's constraints with the helper, as sign-off does. The worst setup
+and the worst hold slack of every port with a budget must agree within 0.5 ps, and a
+port without a timed path on either side fails. The check reports the worst slacks by
+port group:
+
+==================  ==================================
+group               ports
+==================  ==================================
+``video_in``        ``vi_*``, ``pix_rst_n``
+``video_out``       ``vo_*``
+``ring_in``         ``ring_in_*``, ``ring_rst_n``
+``ring_out``        ``ring_out_*``
+``pixel_scan_in``   ``scan_in[15:0]``
+``pixel_scan_out``  ``scan_out[15:0]``
+``ring_scan_in``    ``scan_in[16]``
+``ring_scan_out``   ``scan_out[16]``
+==================  ==================================
+
+``make handoff-check-fails`` sources the helper in a copy of ``itm_func_SS.sdc`` and moves
+the output budget of ``scan_out[16]`` by 1 ps, and expects the check to fail on both. Its
+figures on the database of r13 are in the run record *h02: stand-alone hand-off
+constraints*.
 
 Known limitations
 =================

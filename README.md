@@ -71,9 +71,9 @@ describe each one.
 | Liberty timing model, functional mode, SS, TT and FF | `itm_SS.lib`, `itm_TT.lib`, `itm_FF.lib` | `views/` | `make handoff` |
 | netlist without physical-only cells | `itm.v` | no | `make handoff` |
 | SPEF at each corner | `itm_SS.spef`, `itm_TT.spef`, `itm_FF.spef` | no | `make handoff` |
-| constraints, functional and shift mode | `itm_func.sdc`, `itm_shift.sdc` | `constraints/` | `make handoff` |
+| constraints of the functional and shift mode at each corner, standing alone | `itm_func_SS.sdc`, `itm_shift_SS.sdc` and the same for TT and FF | no | `make handoff` |
 | cell audit of the routed netlist | `itm_cell_audit.txt` | no | `make handoff` |
-| models and abstract against the routed block | `check/` | no | `make handoff-check` |
+| models, abstract and constraints against the routed block | `check/` | no | `make handoff-check` |
 
 Sign-off's `rebuilt` check holds the committed LEF and Liberty files equal to the ones
 just built in every whole sign-off run.
@@ -84,9 +84,6 @@ just built in every whole sign-off run.
   (design review table, row 25); the fix is listed there and not built. It is the next
   change after 1.0, as a functional ECO on the routed database of r13, whose stages,
   database names and make targets stay as they are.
-* The handed-off constraints source the sign-off command's port-budget helper for the
-  mean clock arrival, so an environment without it must set those references itself
-  (integration notes, Parasitics and constraints).
 * The LEF abstract obstructs M1 to M8, since M8 carries the block's own supply mesh under
   the M9 pins.
 * Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
@@ -157,7 +154,7 @@ scripts. It takes about two hours. The abstract and the timing models are commit
 | `make reset-x`, `reset-x-gates` | four-state simulation, no control output unknown after reset |
 | `make model-check` | table package up to date, ΔE ITP over the dithered cube |
 | `make handoff` | hand-off views of the final database in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and cell audit |
-| `make handoff-check`, `handoff-check-fails` | timing models and LEF pins against the routed block at every corner, and the failure case on an edited arc and pin |
+| `make handoff-check`, `handoff-check-fails` | timing models, LEF pins and constraints against the routed block at every corner, and the failure case on an edited arc, pin and delay |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
 | `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
 
