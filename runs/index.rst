@@ -48,3 +48,4 @@ The records of the runs that decided something:
    c01_clock_check
    m02_mutants
    e01_long_pause
+   h02_handoff_constraints
