@@ -335,3 +335,4 @@ RESET_X_NETLIST ?= $(BUILD_DIR)/6_final.v
 include tests/verify.mk
 include tests/scan.mk
 include tests/equiv.mk
+include flow/eco1.mk
