@@ -1,0 +1,99 @@
+# ECO 1 routing of every net without wires
+
+source flow/lib.tcl
+source flow/route_markers.tcl
+set source $build/$::env(ECO1_ROUTE_FROM).odb
+set target $::env(ECO1_ROUTE_TO)
+load_design $source
+set ::clock_tree_built 1
+read_sdc constraints/itm_flow.sdc
+set block [ord::get_db_block]
+
+# Nets to route
+# The earlier stages took the wires off every net whose pins they changed,
+# so these are the nets with two pins or more and no wire.
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+        lappend open_nets $net
+    }
+}
+puts "eco1_route: [llength $open_nets] nets without wires"
+if {[llength $open_nets] == 0} {
+    puts "eco1_route: nothing to route, the database passes through"
+    file copy -force $source $build/$target.odb
+    file mtime $build/$target.odb [clock seconds]
+    exit
+}
+
+# Incremental global route
+# The router takes up a net whose pin is connected inside the incremental
+# window, so one pin of each open net is connected again there.
+global_route -start_incremental
+foreach net $open_nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+}
+global_route -end_incremental
+
+# Detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched. The wires of that pin's net are then destroyed as
+# well and the route is run again, up to four times.
+set attempt 0
+while 1 {
+    incr attempt
+    set log $build/reports/${target}_route_$attempt.log
+    utl::redirectFileBegin $log
+    set failed [catch {
+        detailed_route \
+            -output_drc $build/reports/${target}_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    } message]
+    utl::redirectFileEnd
+    if {!$failed} {
+        set markers [route_markers $build/reports/${target}_drc.rpt]
+        if {$markers > 0} {
+            write_db $build/${target}_markers.odb
+            error "eco1_route: detailed route ended in attempt $attempt with $markers markers (reports/${target}_drc.rpt)"
+        }
+        puts "eco1_route: detailed route ended in attempt $attempt with no marker"
+        break
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+        error "eco1_route: detailed route failed in attempt $attempt ($message); see $log"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco1_route: DRT-1231 names $pin_name, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    puts "eco1_route: DRT-1231 on $pin_name; the wires of [$net getName] are routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set unrouted 0
+foreach net $open_nets {
+    if {[$net getWire] eq "NULL"} {
+        puts "eco1_route: [$net getName] has no wire after the route"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "eco1_route: $unrouted nets without wires"
+}
+
+write_db $build/$target.odb
