@@ -30,15 +30,41 @@ if {[llength $open_nets] == 0} {
 }
 
 # Incremental global route
-# The router takes up a net whose pin is connected inside the incremental
-# window, so one pin of each open net is connected again there.
-global_route -start_incremental
+# The router routes a net again only when one of its pins has moved since
+# the incremental window opened. Every cell whose nets are all open is
+# therefore put aside at the die origin before the window opens and returned
+# inside it. A cell with a routed net stays, since its nets would lose their
+# wires.
+set aside {}
 foreach net $open_nets {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $aside $inst] >= 0} {
+            continue
+        }
+        set open 1
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND} && [$other_net getWire] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {$open} {
+            lappend aside $inst
+        }
+    }
 }
-global_route -end_incremental
+set places {}
+foreach inst $aside {
+    lappend places [$inst getLocation]
+    $inst setLocation 0 0
+}
+global_route -start_incremental
+foreach inst $aside place $places {
+    $inst setLocation {*}$place
+}
+global_route -end_incremental -verbose
+puts "eco1_route: [llength $aside] cells put aside for the global route"
 
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net
