@@ -276,9 +276,10 @@ unit:
 
 # Sign-off
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks. Each step runs even when an earlier one fails, and the
-# target fails at the end if any did.
-SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check handoff-check handoff-check-fails
+# project's own checks, for release 1.0 and then for ECO 1 (flow/eco1.mk).
+# Each step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check handoff-check handoff-check-fails eco1-signoff
 
 signoff: $(GDS) $(LIBS) handoff
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
