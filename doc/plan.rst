@@ -729,6 +729,95 @@ with -47.6 ps left; at 25 ps in global route, each buffer rerouted its nets and 
 repair had not ended after 30 minutes. The kit's technology LEF has no antenna rules, so
 the flow has no antenna repair and sign-off's antenna check has nothing to judge.
 
+Functional ECO
+==============
+
+A functional change after release 1.0 goes into the routed database of 1.0 as a
+functional ECO, and the result is release 1.1. The RTL, bench, constraints and flow
+scripts of 1.0 stay as they are, so that ``make`` still rebuilds the routed database of
+1.0 exactly. The change itself lives in ``eco/``, and the ECO's own stages start from
+``build/itm/6_final.odb`` and write everything under ``build/eco1/``.
+
+No tool works out a functional patch for us, so the patch is written by hand as the RTL
+of the changed logic alone, next to the RTL patch that the bench and the equivalence
+proof use:
+
+===========================  ===========================================================
+file                         content
+===========================  ===========================================================
+``eco/rtl.patch``            unified diff against ``rtl/``, new files included
+``eco/tb.patch``             unified diff against ``tb/`` and ``tests/``
+``eco/model.patch``          unified diff against ``model/``
+``eco/netlist/*.sv``         the netlist patch: a top module with the changed logic,
+                             which instantiates the new RTL units and the glue
+``eco/netlist/sites.json``   where each port bit of that module meets the database
+===========================  ===========================================================
+
+The patch module mirrors the RTL's hierarchy (an instance ``u_histogram`` that holds the
+new unit, for example), so that its flattened register names are those of the
+resynthesized block. Its ports are tied to the routed database by ``sites.json``:
+
+================  =============================================================================
+key               meaning
+================  =============================================================================
+``top``           name of the patch module
+``files``         its sources, from the repository root; they may name files of
+                  ``build/eco1/source/rtl/``
+``clock``         the port that takes ``pix_clk``; each new flop gets the leaf net of the
+                  nearest start flop instead
+``sites``         one entry for each other port bit (``name`` or ``name[3]``)
+================  =============================================================================
+
+================  ======================================  ====================================================
+port              site                                    meaning
+================  ======================================  ====================================================
+input             ``{"register_n": "INSTANCE"}``          the net on QN of that flop of the start database, so
+                                                          the port carries the register inverted and the
+                                                          module inverts it
+input             ``{"pin": "INSTANCE/PIN"}``             the net on that pin in the start database, before
+                                                          any interception
+output            ``{"pin": "INSTANCE/PIN"}``             the pin leaves its net and is driven by the port;
+                                                          the old net usually comes back as an input of the
+                                                          same pin
+================  ======================================  ====================================================
+
+Instance names are those of ``6_final.odb``, with or without the backslashes that the
+database puts before the brackets of an escaped name. The ECO runs in these stages, each
+a make target with the content stamps of the flow:
+
+================  ==================================================================================
+target            content
+================  ==================================================================================
+``eco1-source``   copy of ``rtl/``, ``tb/``, ``model/``, ``tests/cases`` and ``design.json`` in
+                  ``build/eco1/source/`` with the patches applied; its ``design.json`` names the
+                  copy's files and adds the files that the RTL patch creates
+``eco1-synth``    the patched RTL through ``flow/synth.tcl``, for the equivalence proof only
+``eco1-patch``    the patch module alone through ``flow/synth.tcl`` (same libraries, register
+                  mapping, dont-use list and ABC script), and its cell count
+``eco1-insert``   cells and nets of the patch in a copy of ``6_final.odb``; sites resolved,
+                  pins intercepted, flops made scan flops as in placement, each stitched into
+                  the pixel chain of the nearest start flop ahead of that flop and clocked by
+                  its leaf net; new chain lengths in ``reports/scan_chains.txt``
+``eco1-place``    fillers out, new cells from the mean place of their neighbours, legalized with
+                  every start cell locked
+``eco1-route``    incremental global route and detailed route of every net without wires (the
+                  stages above take the wires off each net whose pins they change), to no
+                  router marker, with the wires of a pin's net destroyed when the router stops
+                  on DRT-1231
+``eco1-repair``   setup, hold, slew, capacitance and clock-pin slew on extracted wires, as in the
+                  block's ECO stage; repair sizes only new cells, and nothing changes when
+                  nothing misses
+``eco1-reroute``  the route stage again for what the repair changed
+``eco1-fill``     the start fillers back wherever no new cell lies, the gaps filled
+``eco1-final``,   ``flow/finish.tcl`` and ``flow/stream.sh`` on ``build/eco1/``
+``eco1-gds``
+================  ==================================================================================
+
+``make eco1`` runs them all. The ECO is not part of CI, since it starts from a routed
+database. Its sign-off configuration, ``signoff/itm_eco1.toml``, has the limits of 1.0,
+a ``[frozen]`` table against ``build/itm/6_final.odb`` and goals on the cells that the
+ECO adds and the nets that it routes again.
+
 Verification
 ============
 

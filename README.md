@@ -160,6 +160,8 @@ scripts. It takes about two hours. The abstract and the timing models are commit
 | `make handoff-check`, `handoff-check-fails` | timing models and LEF pins against the routed block at every corner, and the failure case on an edited arc and pin |
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
 | `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
+| `make eco1` | functional ECO 1 from `build/itm/6_final.odb` to its own GDS in `build/eco1/`, one target a stage (specification, Functional ECO) |
+| `make eco1-signoff` | sign-off of ECO 1 with the release bars (`signoff/itm_eco1.toml`), its hand-off views in `build/handoff_eco1/` and the own checks on its database; `make signoff` runs it last |
 
 The checks on the placed database (`audit`, `check-floorplan`, `early` and
 `clock-check-fails`) judge `build/itm/3_place.*`, or CI's database when
