@@ -31,7 +31,17 @@ foreach inst [$block getInsts] {
 puts "eco1_place: $added new cells from their rough places, [llength $held] start cells locked"
 
 # Legalization
+# The patch lands in channels that are full of hold buffers, so each new
+# cell keeps two free sites on either side for pin access and routing.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend new_cells [get_cells [$inst getName]]
+    }
+}
+set_placement_padding -instances $new_cells -left 2 -right 2
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
 check_placement -verbose
 
 set moved 0

@@ -67,9 +67,24 @@ global_route -end_incremental -verbose
 puts "eco1_route: [llength $aside] cells put aside for the global route"
 
 # Detailed route
+# The router reads the tapered ends of the clock root nets back as if they
+# had the double spacing of their non-default rule, marks them against the
+# rails and reroutes the trunks. The rule is taken off for the route and put
+# back before the database is written.
+set rules {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "eco1_route: non-default rule taken off [expr {[llength $rules] / 2}] nets for the route"
+
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. The wires of that pin's net are then destroyed as
-# well and the route is run again, up to four times.
+# that was not touched, and it can end with markers between a new wire and an
+# old one that it does not move. The wires of that pin's net, or of every
+# signal net with a marker, are then destroyed as well and the route is run
+# again, up to four times.
 set attempt 0
 while 1 {
     incr attempt
@@ -84,12 +99,31 @@ while 1 {
     utl::redirectFileEnd
     if {!$failed} {
         set markers [route_markers $build/reports/${target}_drc.rpt]
-        if {$markers > 0} {
+        if {$markers == 0} {
+            puts "eco1_route: detailed route ended in attempt $attempt with no marker"
+            break
+        }
+        file copy -force $build/reports/${target}_drc.rpt $build/reports/${target}_drc_$attempt.rpt
+        if {$attempt >= 4} {
             write_db $build/${target}_markers.odb
             error "eco1_route: detailed route ended in attempt $attempt with $markers markers (reports/${target}_drc.rpt)"
         }
-        puts "eco1_route: detailed route ended in attempt $attempt with no marker"
-        break
+        set handle [open $build/reports/${target}_drc.rpt]
+        set marked [dict create]
+        foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read $handle]] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set marked $name $net
+            }
+        }
+        close $handle
+        puts "eco1_route: attempt $attempt ended with $markers markers; the wires of [dict size $marked] nets are routed again"
+        dict for {name net} $marked {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        continue
     }
     set handle [open $log]
     set text [read $handle]
@@ -120,6 +154,9 @@ foreach net $open_nets {
 }
 if {$unrouted > 0} {
     error "eco1_route: $unrouted nets without wires"
+}
+foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
 }
 
 write_db $build/$target.odb
