@@ -67,10 +67,10 @@ global_route -end_incremental -verbose
 puts "eco1_route: [llength $aside] cells put aside for the global route"
 
 # Detailed route
-# The router reads the tapered ends of the clock root nets back as if they
-# had the double spacing of their non-default rule, marks them against the
-# rails and reroutes the trunks. The rule is taken off for the route and put
-# back before the database is written.
+# With their non-default rule in place, the router marked the tapered ends
+# of the clock root nets against the rails, far from any change, and could
+# not clear them in 60 iterations. The rule is taken off for the route and
+# put back before the database is written.
 set rules {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
