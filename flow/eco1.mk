@@ -136,36 +136,15 @@ $(ECO1_DIR)/6_final.gds: $(ECO1_STAMPS)/gds
 	@mkdir -p $(ECO1_LOGS)
 	BUILD_DIR=$(ECO1_DIR) bash flow/stream.sh 2>&1 | tee $(ECO1_LOGS)/6_stream.log
 
-# Hand-off views of the ECO's database
-# The block's view scripts run on build/eco1/ and write to a folder of their
-# own. Their title lines name the database that they were made from.
+# Hand-off views of the ECO's database, by the block's own handoff targets
 .PHONY: eco1-handoff eco1-handoff-check
-ECO1_HANDOFF := build/handoff_eco1
+ECO1_HANDOFF := HANDOFF_DATABASE=$(ECO1_DIR)/6_final.odb HANDOFF_GDS=$(ECO1_DIR)/6_final.gds HANDOFF=build/handoff_eco1
 
-eco1-handoff: $(ECO1_HANDOFF)/SHA256SUMS
-$(eval $(call eco1_stamp,handoff,flow/handoff_abstract.tcl flow/handoff_model.tcl flow/eco_extract.tcl \
-	constraints/itm_func.sdc constraints/itm_shift.sdc scripts/cell_audit.py scripts/make_libs.py \
-	$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.gds $(LIBS)))
-$(ECO1_HANDOFF)/SHA256SUMS: HANDOFF := $(ECO1_HANDOFF)
-$(ECO1_HANDOFF)/SHA256SUMS: $(ECO1_STAMPS)/handoff
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
-	$(call handoff_session,flow/handoff_abstract.tcl,BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(HANDOFF),abstract)
-	$(call handoff_session,flow/eco_extract.tcl,ECO_DATABASE=$(ECO1_DIR)/6_final.odb ECO_SPEF=$(HANDOFF)/itm_SS.spef,extract)
-	ln $(HANDOFF)/itm_SS.spef $(HANDOFF)/itm_TT.spef
-	ln $(HANDOFF)/itm_SS.spef $(HANDOFF)/itm_FF.spef
-	$(call handoff_session,flow/handoff_model.tcl,BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS,model_SS)
-	$(call handoff_session,flow/handoff_model.tcl,BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=TT,model_TT)
-	$(call handoff_session,flow/handoff_model.tcl,BUILD_DIR=$(ECO1_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF,model_FF)
-	sed -i '1s|from build/itm/6_final.odb|from $(ECO1_DIR)/6_final.odb|' $(HANDOFF)/itm.lef $(HANDOFF)/itm_SS.lib \
-		$(HANDOFF)/itm_TT.lib $(HANDOFF)/itm_FF.lib
-	cp $(ECO1_DIR)/6_final.gds $(HANDOFF)/itm.gds
-	cp constraints/itm_func.sdc constraints/itm_shift.sdc $(HANDOFF)/
-	python3 scripts/cell_audit.py --libs $(LIB_DIR) $(HANDOFF)/itm.v | tee $(HANDOFF)/itm_cell_audit.txt | tail -n 1
-	cd $(HANDOFF) && sha256sum itm.* itm_* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+eco1-handoff: $(ECO1_DIR)/6_final.gds
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
 
-eco1-handoff-check: $(ECO1_HANDOFF)/SHA256SUMS $(LIBS)
-	python3 scripts/handoff_check.py --views $(ECO1_HANDOFF) --database $(ECO1_DIR)/6_final.odb \
-		--work $(ECO1_HANDOFF)/check
+eco1-handoff-check: eco1-handoff
+	$(MAKE) --no-print-directory handoff-check $(ECO1_HANDOFF)
 
 # Sign-off of the ECO
 # The sign-off command on the ECO's configuration, with the release bars,
