@@ -45,7 +45,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: global ci-flow ci-checks ci-function bench-fails route-markers-fails records records-fails grt signoff signoff-run signoff-record audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: global ci-flow ci-checks ci-function ci-eco1 ci-eco1-function bench-fails route-markers-fails records records-fails grt signoff signoff-run signoff-record audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -247,11 +247,13 @@ early: $(PLACED)
 	signoff run signoff/itm.toml --early $(PLACED) -j 4
 
 # Continuous integration
-# Two lanes run side by side on at most four threads each: the flow up to
-# global placement, and the sign-off function groups followed by the quick
+# Three lanes run side by side on at most four threads each: the flow up to
+# global placement, the sign-off function groups of release 1.0 followed by
+# the quick checks, and those of ECO 1 on its patched copy with the ECO's bench
 # checks. The checks on the flow's database come last, on up to nine threads,
-# when the other lane has normally ended. Each lane's output is printed in one
-# piece when it ends, and make ci fails when either lane failed.
+# when the other lanes have normally ended. Each lane's output is printed in
+# one piece when it ends, and make ci fails when any lane failed. The ECO's
+# flow is not in CI, because it starts from release 1.0's routed database.
 CI_THREADS := 4
 CI_LOGS := build/ci
 CI_PLACED := PLACED=$(GLOBAL) SCAN_NETLIST=$(GLOBAL_DIR)/3_global.v SCAN_CHAINS=$(GLOBAL_DIR)/reports/scan_chains.txt
@@ -259,7 +261,7 @@ CI_PLACED := PLACED=$(GLOBAL) SCAN_NETLIST=$(GLOBAL_DIR)/3_global.v SCAN_CHAINS=
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@declare -A lanes; failed=""; \
-	for lane in ci-flow ci-checks; do \
+	for lane in ci-flow ci-checks ci-eco1; do \
 		$(MAKE) --no-print-directory --keep-going $$lane > $(CI_LOGS)/$$lane.log 2>&1 & lanes[$$!]=$$lane; \
 	done; \
 	while [ $${#lanes[@]} -gt 0 ]; do \
@@ -270,7 +272,7 @@ ci:
 		if [ $$status != 0 ]; then failed="$$failed $$lane"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make ci: failed:$$failed"; exit 1; fi; \
-	echo "make ci: both lanes passed"
+	echo "make ci: every lane passed"
 
 # The stages before CI's placement give the same files on 4 threads as on 12.
 # The checks on CI's database run three at a time: the clock-tree check on 4
@@ -284,6 +286,11 @@ ci-checks: ci-function model-check unit bench-fails route-markers-fails check-fl
 
 ci-function:
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
+
+ci-eco1: ci-eco1-function eco1-cases-check eco1-bench-checks eco1-bench-checks-fails
+
+ci-eco1-function: eco1-source
+	signoff run signoff/itm_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_eco1_function
 
 model-check:
 	python3 model/gen_tables.py --check

@@ -41,14 +41,14 @@ $(eval $(call eco1_stamp,source,scripts/eco_source_design.py $(ECO1_FROZEN_SOURC
 	$(ECO1_PATCHES)/rtl.patch $(ECO1_PATCHES)/tb.patch $(ECO1_PATCHES)/model.patch))
 $(ECO1_SOURCE)/design.json: $(ECO1_STAMPS)/source
 	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)/tests
-	cp -r rtl tb model $(ECO1_SOURCE)/
+	cp -r rtl tb model design.json $(ECO1_SOURCE)/
 	cp -r tests/cases $(ECO1_SOURCE)/tests/
 	for part in rtl tb model; do \
 		if [ -s $(ECO1_PATCHES)/$$part.patch ]; then \
 			patch -p1 -d $(ECO1_SOURCE) --batch --no-backup-if-mismatch < $(ECO1_PATCHES)/$$part.patch || exit 1; \
 		fi; \
 	done
-	python3 scripts/eco_source_design.py design.json $(ECO1_SOURCE)
+	python3 scripts/eco_source_design.py $(ECO1_SOURCE)/design.json $(ECO1_SOURCE)
 
 # Resynthesis of the patched RTL, for the equivalence proof only
 eco1-synth: $(ECO1_DIR)/synth/1_synth.v

@@ -39,9 +39,17 @@ def main():
     args = parser.parse_args()
 
     sites = json.load(open(args.sites))
-    for key in ("top", "files", "clock", "sites"):
+    for key in ("top", "files", "clock", "inputs", "outputs"):
         if key not in sites:
             fail(f"{args.sites} has no '{key}'")
+    # Inputs name one site, outputs a list of pins to intercept
+    sites["sites"] = dict(sites["inputs"])
+    for name, pins in sites["outputs"].items():
+        if name in sites["sites"]:
+            fail(f"port bit {name} is both an input and an output")
+        if not isinstance(pins, list) or not pins:
+            fail(f"output {name} names no list of pins")
+        sites["sites"][name] = pins
     modules = json.load(open(args.netlist))["modules"]
     if sites["top"] not in modules:
         fail(f"the netlist has no module {sites['top']}")
@@ -69,11 +77,19 @@ def main():
             seen.add(name)
             if bit in port_nets:
                 fail(f"port bit {name} shares its net with another port bit")
-            if body["direction"] == "input" and "register_n" in site:
+            if body["direction"] == "output":
+                if not isinstance(site, list):
+                    fail(f"output {name} is listed among the inputs")
+                for target in site:
+                    if "pin" not in target or target["pin"].count("/") < 1:
+                        fail(f"output {name} has an unusable pin: {target}")
+                    instance, pin = target["pin"].rsplit("/", 1)
+                    records.append(f"output {PREFIX}{name} pin {instance} {pin}")
+            elif isinstance(site, dict) and "register_n" in site:
                 records.append(f"input {PREFIX}{name} register_n {site['register_n']}")
-            elif "pin" in site and site["pin"].count("/") >= 1:
+            elif isinstance(site, dict) and "pin" in site and site["pin"].count("/") >= 1:
                 instance, pin = site["pin"].rsplit("/", 1)
-                records.append(f"{body['direction']} {PREFIX}{name} pin {instance} {pin}")
+                records.append(f"input {PREFIX}{name} pin {instance} {pin}")
             else:
                 fail(f"port bit {name} ({body['direction']}) has no usable site: {site}")
             port_nets[bit] = f"{PREFIX}{name}"

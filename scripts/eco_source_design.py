@@ -15,7 +15,7 @@ def inside(copy, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="the frozen design.json")
+    parser.add_argument("design", help="the design.json of the copy, as the patches left it")
     parser.add_argument("copy", help="folder of the patched copy, which receives design.json")
     args = parser.parse_args()
 
