@@ -845,7 +845,8 @@ key               meaning
                   ``build/eco1/source/rtl/``
 ``clock``         the port that takes ``pix_clk``; each new flop gets the leaf net of the
                   nearest start flop instead
-``sites``         one entry for each other port bit (``name`` or ``name[3]``)
+``inputs``        one site for each input bit but the clock (``name`` or ``name[3]``)
+``outputs``       a list of pins for each output bit
 ================  =============================================================================
 
 ================  ======================================  ====================================================
@@ -856,7 +857,7 @@ input             ``{"register_n": "INSTANCE"}``          the net on QN of that 
                                                           module inverts it
 input             ``{"pin": "INSTANCE/PIN"}``             the net on that pin in the start database, before
                                                           any interception
-output            ``{"pin": "INSTANCE/PIN"}``             the pin leaves its net and is driven by the port;
+output            ``[{"pin": "INSTANCE/PIN"}, ...]``      each pin leaves its net and is driven by the port;
                                                           the old net usually comes back as an input of the
                                                           same pin
 ================  ======================================  ====================================================
@@ -877,7 +878,9 @@ target            content
 ``eco1-insert``   cells and nets of the patch in a copy of ``6_final.odb``; sites resolved,
                   pins intercepted, flops made scan flops as in placement, each stitched into
                   the pixel chain of the nearest start flop ahead of that flop and clocked by
-                  its leaf net; new chain lengths in ``reports/scan_chains.txt``
+                  its leaf net; new chain lengths in ``reports/scan_chains.txt``; start cells
+                  that drive nothing once the pins are intercepted removed, back to the first
+                  cell with another load (``reports/removed_cells.txt``)
 ``eco1-place``    fillers out, new cells from the mean place of their neighbours, legalized with
                   every start cell locked
 ``eco1-route``    incremental global route and detailed route of every net without wires (the

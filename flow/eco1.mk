@@ -10,7 +10,7 @@ ECO1_LOGS := $(ECO1_DIR)/logs
 ECO1_STAMPS := $(ECO1_DIR)/stamps
 
 # The thread count is fixed, so that a rebuild routes exactly as the release did.
-ECO1_THREADS := 8
+ECO1_THREADS := 12
 ECO1_OPENROAD := openroad -no_splash -exit -threads $(ECO1_THREADS)
 
 ECO1_NETLIST_SOURCES = $(wildcard $(ECO1_PATCHES)/netlist/*.sv) $(ECO1_PATCHES)/netlist/sites.json

@@ -127,6 +127,46 @@ foreach record $records {
 }
 puts "eco1_insert: [llength $added] cells and [dict size $nets] nets of the patch"
 
+# Dead logic
+# Once the patch is connected, an intercepted pin can leave the cells that
+# drove it without a load, such as the old read flag logic of the zone RAM,
+# and the router stops on a pin that only an old guide visits (DRT-0222).
+# Such cells are removed, back to the first cell with another load, and
+# their input nets are routed again.
+set removed {}
+set sweep 1
+while {$sweep} {
+    set sweep 0
+    foreach name [dict keys $changed] {
+        set net [dict get $changed $name]
+        if {[$net getBTermCount] > 0 || [$net getITermCount] != 1} {
+            continue
+        }
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [regexp {^(SDFH|DFFHQN|TIE)} [$master getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && [$iterm isInputSignal]} {
+                dict set changed [$input getName] $input
+            }
+        }
+        puts "eco1_insert: [$inst getName] ([$master getName]) drives nothing and is removed"
+        lappend removed [$inst getName]
+        dict unset changed $name
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set sweep 1
+    }
+}
+set handle [open $build/reports/removed_cells.txt w]
+puts $handle [join $removed "\n"]
+close $handle
+
+
 # Rough places
 # Each new cell starts at the mean of its neighbours, where a site counts at
 # its pin. These places choose the scan chain and clock leaf of each flop,
