@@ -799,11 +799,12 @@ target            content
                   the pixel chain of the nearest start flop ahead of that flop and clocked by
                   its leaf net; new chain lengths in ``reports/scan_chains.txt``
 ``eco1-place``    fillers out, new cells from the mean place of their neighbours, legalized with
-                  every start cell locked
+                  every start cell locked and two free sites beside each new cell
 ``eco1-route``    incremental global route and detailed route of every net without wires (the
                   stages above take the wires off each net whose pins they change), to no
-                  router marker, with the wires of a pin's net destroyed when the router stops
-                  on DRT-1231
+                  router marker; when the router stops on DRT-1231 or ends with markers, the
+                  wires of that pin's net or of the nets with markers go as well, for up to
+                  four attempts
 ``eco1-repair``   setup, hold, slew, capacitance and clock-pin slew on extracted wires, as in the
                   block's ECO stage; repair sizes only new cells, and nothing changes when
                   nothing misses

@@ -24,6 +24,7 @@ r10 sign-off pass         2957b59   GDS, SIGNOFF PASS     +41.5      0.0        
 r11 clean checkout        5826f23   GDS, sign-off cut     +41.5      0.0        +2.0       0         0       8,756.7        64,494
 r12 clean checkout        deaa5fc   GDS, SIGNOFF PASS     +41.5      0.0        +2.0       0         0       8,756.7        64,494
 r13 release 1.0           7d3944f   GDS, release PASS     +41.5      0.0        +2.0       0         0       8,756.7        64,494
+e01 ECO 1, probe patch    2e66570   ECO route, markers    see e01    see e01    see e01    n/a       32, 42  n/a            64,522
 ========================  ========  ====================  =========  =========  =========  ========  ======  =============  ======
 
 The records of the runs that decided something:
@@ -48,3 +49,4 @@ The records of the runs that decided something:
    c01_clock_check
    m02_mutants
    h02_handoff_constraints
+   e01_eco1_stages
