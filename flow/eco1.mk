@@ -52,7 +52,8 @@ $(ECO1_SOURCE)/design.json: $(ECO1_STAMPS)/source
 
 # Resynthesis of the patched RTL, for the equivalence proof only
 eco1-synth: $(ECO1_DIR)/synth/1_synth.v
-$(eval $(call eco1_stamp,synth,flow/synth.tcl $(ECO1_SOURCE)/design.json $(LIBS)))
+# The source stamp stands for the content of the patched copy.
+$(eval $(call eco1_stamp,synth,flow/synth.tcl $(ECO1_SOURCE)/design.json $(ECO1_STAMPS)/source $(LIBS)))
 $(ECO1_DIR)/synth/1_synth.v: $(ECO1_STAMPS)/synth
 	@mkdir -p $(ECO1_LOGS)
 	BUILD_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(ECO1_SOURCE)/design.json yosys -c flow/synth.tcl 2>&1 \
@@ -64,7 +65,7 @@ $(ECO1_DIR)/synth/1_synth.v: $(ECO1_STAMPS)/synth
 # maps to the same cells. Its cell count bounds the goals of the sign-off.
 eco1-patch: $(ECO1_PATCH)/patch.txt
 $(eval $(call eco1_stamp,patch,flow/synth.tcl scripts/eco_patch_netlist.py $(ECO1_NETLIST_SOURCES) \
-	$(ECO1_SOURCE)/design.json $(LIBS)))
+	$(ECO1_SOURCE)/design.json $(ECO1_STAMPS)/source $(LIBS)))
 $(ECO1_PATCH)/patch.txt: $(ECO1_STAMPS)/patch
 	rm -rf $(ECO1_PATCH) && mkdir -p $(ECO1_PATCH) $(ECO1_LOGS)
 	python3 -c 'import json, sys; sites = json.load(open(sys.argv[1])); \
