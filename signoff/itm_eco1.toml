@@ -137,16 +137,34 @@ timescale = "1ns/1ps"
 plusargs = ["+test=linked_pair"]
 
 # Layout of release 1.0
-# The ECO adds the patch cells and the buffers that its repair needs. No
-# start cell moves, and the pins, pin order and outline stay.
+# Sign-off's placement item leaves fillers and decaps out, so the fillers
+# that give way to the new cells need no exception.
 [frozen]
 start = "build/itm/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_107613_", "_107612_"]
 reason = "the old read flag logic of the zone RAM wrapper, a NOR2 and an INV, which the patch replaces and which drive nothing once the flag's D pin is intercepted"
 
-# Faults of the frame-tag scrub
+# What the ECO may change
+# No start cell moves, and only the two cells of the old read flag logic go.
+# The cells added and the nets routed again are recorded; their bounds follow
+# from the patch's cell count (make eco1-patch) and the hold buffers that the
+# SRAM pins it drives need.
+[[goal]]
+figure = "cells_moved"
+max = 0
 
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# Faults of the frame-tag scrub
 [[fault]]
 name = "scrub_off"
 patch = "eco/faults/scrub_off.patch"
