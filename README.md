@@ -80,29 +80,30 @@ just built in every whole sign-off run.
 
 ## Known limitations
 
-* The 8-bit frame tags of the histogram can wrap after 256 frames without a curve build
-  (design review table, row 25); the fix is listed there and not built. It is the next
-  change after 1.0, as a functional ECO on the routed database of r13, whose stages,
-  database names and make targets stay as they are.
+* The 8-bit frame tags of the histogram and the zone statistics can wrap after 256
+  frames without a curve build (design review table, row 25). Functional ECO 1 (release
+  1.1, below) adds the frame-tag scrub that fixes it, and release 1.0 keeps the host rule
+  of the interface specification.
 * The LEF abstract obstructs M1 to M8, since M8 carries the block's own supply mesh under
   the M9 pins.
 * Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
   alone as with both benches; the default draw passes. Four survivors of the two draws
   are proved to change no output (`make equiv-mutants`), and the other eight are answered
   by written arguments in runs/m02_mutants.rst.
-* By reasoning, not by any run: a `vi_sof` in the last clock of the zone scan leaves the
-  mean pending after the curve build is abandoned, and LAST_MEAN is then reported,
-  although the interface specification reports it only when the division finished
-  before that `vi_sof` (runs/m02_mutants.rst).
+* A `vi_sof` at T + 286 clocks after the last `vi_sol`, which reaches the generator in the
+  last clock of the scene-cut test, makes release 1.0 report LAST_MEAN, which the
+  interface specification does not. The bench's `test=last_mean` shows it
+  (runs/e01_long_pause.rst), and ECO 1 corrects the RTL.
 * No clock gates are used.
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
   (runs/r10_signoff_pass.rst), so the margin is small.
-* The histogram's read-and-write assertion, enabled by a reset that is itself a register,
-  can fire in an RTL simulation from a random start before the reset has acted (seeds 7
-  and 15 of 24); sign-off's RTL runs start from zeros. A form qualified by the first
-  reset passed every random start and still caught a copy without same-bin forwarding,
-  but it changes the synthesized netlist, so it waits for the next netlist change
-  (runs/a01_histogram_assertion.rst). The RGB line buffer's assertion has the same form.
+* In release 1.0 the histogram's read-and-write assertion, enabled by a reset that is
+  itself a register, can fire in an RTL simulation from a random start before the reset
+  has acted (seeds 7 and 15 of 24); sign-off's RTL runs start from zeros
+  (runs/a01_histogram_assertion.rst). ECO 1 moves it and the RGB line buffer's assertion
+  into the bench in their form qualified by the first reset, bound in from outside, and
+  all 24 random starts pass (`make eco1-bench-seeds`). Sign-off's bench check takes no
+  `bind`, so these run from `make eco1-bench-checks` and not in sign-off's own runs.
 
 ## Building and testing
 
@@ -110,19 +111,21 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs two lanes side by side, each on at most four threads. The first builds the flow
-from the libraries to global placement with the scan chains stitched (`make global`) and
-then judges that database with `signoff run --early`, the floorplan check, the cell audit
-and the failure cases of the clock-tree check and the scan flush. These checks run three
-at a time, on up to nine threads, once the second lane has normally ended. The second
-lane runs `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
-checks the tables and ΔE ITP, and runs the unit benches, the mutant proofs and the
-other failure cases.
+It runs three lanes side by side, each on at most four threads. The first builds the
+flow from the libraries to global placement with the scan chains stitched (`make global`)
+and then judges that database with `signoff run --early`, the floorplan check, the cell
+audit and the failure cases of the clock-tree check and the scan flush. These checks run
+three at a time, on up to nine threads, once the other lanes have normally ended. The
+second lane runs `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
+checks the tables and ΔE ITP, and runs the unit benches, the mutant proofs and the other
+failure cases. The third makes the patched copy of functional ECO 1 (`make eco1-source`)
+and runs `signoff run signoff/itm_eco1.toml --only lock,design,bench,coverage,mutants` on
+it, then the ECO's case-file check and its bound assertions from zeros, with their failure
+case. The ECO's flow is not in CI, because it starts from release 1.0's routed database.
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
-and `make ci` fails when either lane fails. The flow lane takes the longest, and most of
-its time goes to global placement.
-`.ci/run` on a fresh clone of commit 5e4e3fc with an empty HOME took 17 min 53 s, the
-flow lane 17 min 52 s and the other 14 min 54 s.
+and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
+time goes to global placement.
+CI_TIME_LINE
 
 CI's placement runs the placement stage's steps up to the scan chains
 (`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
