@@ -437,15 +437,34 @@ the output budget of ``scan_out[16]`` by 1 ps, and expects the check to fail on 
 figures on the database of r13 are in the run record *h02: stand-alone hand-off
 constraints*.
 
+Release 1.1
+===========
+
+Release 1.1, functional ECO 1 on the routed database of 1.0, is in progress and not
+released, so the figures above stay those of 1.0. For the SoC it changes the following.
+
+* A pause of any length without a curve build (linked mode with the host's exchange
+  stopped, or blanking short enough to abandon every build) no longer needs the host to
+  clear the statistics, because a scrub keeps the frame tags from wrapping (interface
+  specification, Statistics after a long pause). The scrub uses only idle clocks of the
+  two statistics RAMs and changes no output or register.
+* A ``vi_sof`` at T + 286 clocks after the last ``vi_sol`` no longer reports LAST_MEAN
+  (interface specification, Blanking below the minimum).
+* The die, the core, the pins and their order stay exactly as in 1.0, which sign-off's
+  ``frozen`` check holds.
+* The 19 new flops join pixel scan chain 15, which grows from 526 to 545 flops.
+* The abstract, the timing models and the constraints of 1.1 will be built from the ECO's
+  database into ``build/handoff_eco1/`` by the same targets.
+
 Known limitations
 =================
 
-* The histogram bins and zone words carry an 8-bit frame tag. If 256 or more frames pass
-  without a curve build (linked mode with the host's exchange stopped, or blanking short
-  enough to abandon every build), the tag wraps and the statistics and the next curve
-  are wrong. After such a pause the host must have every word cleared before it relies
-  on the statistics again, for example by a pixel reset. The fix, a scrub of a few
-  words in every horizontal blanking, is not built (design review, row 25).
+* In release 1.0 the histogram bins and zone words carry an 8-bit frame tag that wraps
+  if 256 or more frames pass without a curve build (linked mode with the host's exchange
+  stopped, or blanking short enough to abandon every build). The statistics and the next
+  curve are then wrong, and the host must have every word cleared before it relies on
+  them again, for example by a pixel reset. Release 1.1 removes this (design review,
+  row 25).
 * Hold at the fast corner passes by 2.0 ps in r13, and only after the ECO has given one
   clock leaf buffer its LVT twin, so the margin is small.
 * No clock gates are used, so the clock tree and registers draw power in every cycle.

@@ -982,9 +982,9 @@ low (record c01).
 These items stay listed as known limitations:
 
 * The 8-bit frame tags wrap after 256 frames without a curve build (design review, row
-  25). The fix, a scrub in horizontal blanking, needs an RTL change with its own tests,
-  and the RTL is frozen. The interface specification gives the host's rule instead. It
-  is the next change after release 1.0, as a functional ECO on the routed database.
+  25). Release 1.1 adds the frame-tag scrub above as a functional ECO on release 1.0's
+  routed database, and until it is released the interface specification's host rule
+  stands.
 * No clock gates are used. They are a power measure, and an ICG under a leaf buffer would
   have added 40 to 56 ps to an insertion budget that looked tight before routing. If the
   power figure calls for them, they will stand only at the roots of subtrees where one
@@ -992,14 +992,13 @@ These items stay listed as known limitations:
   wrapper whose test enable is ``scan_en`` and whose enable includes the reset.
 * Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer, so
   the margin is small.
-* The histogram's read-and-write assertion can fire in an RTL simulation from a random
-  start before the reset has acted (seeds 7 and 15 of 24). Its enable is a register. A
-  form qualified by the first reset changes the synthesized netlist, so it waits for the
-  next netlist change (record a01). Sign-off's RTL runs start from zeros.
+* In release 1.0 the histogram's read-and-write assertion can fire in an RTL simulation
+  from a random start before the reset has acted (seeds 7 and 15 of 24). Its enable is a
+  register. Release 1.1's bench binds in the forms qualified by the first reset, which
+  pass every random start (record e01). Sign-off's RTL runs start from zeros.
 * Mutants drawn with a second seed reach 25 of 30, one under the bar, while the default
   draw passes with the main bench alone. Four survivors are proved to change no output
   and eight are answered by arguments (record m02).
-* By reasoning, not by a run, a ``vi_sof`` in the last clock of the zone scan leaves the
-  mean pending after the curve build is abandoned, and LAST_MEAN is then reported,
-  although the interface specification reports it only when the division finished
-  before that ``vi_sof`` (record m02).
+* A ``vi_sof`` in the last clock of the scene-cut test makes release 1.0 report
+  LAST_MEAN, against the interface specification. The bench's ``test=last_mean`` shows
+  it (record e01), and release 1.1 corrects the RTL.

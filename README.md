@@ -58,6 +58,28 @@ targets of the specification against the measured figure, all from r13.
 | no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates` |
 | timing models and abstract against the routed block | within 1 ps, pins equal | 278 arcs a corner within 0.31 ps, 133 pins equal | `make handoff-check` |
 
+## Release 1.1, functional ECO 1, in progress
+
+Release 1.1 closes review row 25, the frame-tag wrap, with a scrub in the histogram and
+the zone RAM, and corrects the LAST_MEAN report for a `vi_sof` in the last clock of the
+scene-cut test (specification, Frame-tag scrub and Statistics and curve generator). It
+goes in as a functional ECO on release 1.0's routed database: rtl/, tb/, constraints/
+and the flow scripts of 1.0 stay as they are, so `make` still rebuilds 1.0, and the
+change lives in `eco/` as RTL, bench and model patches, a netlist patch and its sites.
+`make eco1` runs the ECO's stages from `build/itm/6_final.odb` into `build/eco1/`
+(specification, Functional ECO), and `signoff/itm_eco1.toml` signs it off. It is not
+released yet.
+
+| part | state | record |
+|---|---|---|
+| specification, interface specification, review round four (rows 30 to 40) | written before the RTL patch | `doc/` |
+| RTL patch, model patch, bench runs `long_pause`, `scrub`, `last_mean` | every run passes on the patched copy; `long_pause` and `last_mean` fail on 1.0's RTL | runs/e01_long_pause.rst |
+| sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
+| netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh` (not sign-off's `equiv`) | runs/e03_eco1_route.rst |
+| insertion and placement | 2 start cells removed, no start cell moved | runs/e03_eco1_route.rst |
+| detailed route | ROUTE_STATE | runs/e03_eco1_route.rst |
+| repair, fill, GDS, sign-off of `itm_eco1`, views of 1.1, release run | not run | |
+
 ## Views
 
 `make handoff` builds every view from the final routed database into `build/handoff/`,
