@@ -30,39 +30,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco1_place: $added new cells from their rough places, [llength $held] start cells locked"
 
-# Out of the macro channels
-# The rough places pull the patch towards the SRAM pins, into the channel
-# between the histogram register file and the zone RAM, whose pin wiring
-# already fills it. There the route stalled at 256 markers. A new cell whose
-# rough place lies beside a macro therefore starts 4 um below the lowest
-# macro within 20 um of it, in the logic rows under the macros.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-    }
-}
-set lowered 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set floor ""
-    foreach box $macros {
-        if {$x > [$box xMin] - 20000 && $x < [$box xMax] + 20000} {
-            if {$floor eq "" || [$box yMin] < $floor} {
-                set floor [$box yMin]
-            }
-        }
-    }
-    if {$floor ne "" && $y > $floor - 4000} {
-        $inst setLocation $x [expr {$floor - 4000}]
-        incr lowered
-    }
-}
-puts "eco1_place: $lowered new cells start below the macros"
-
 # Legalization
 # The patch lands in channels that are full of hold buffers, so each new
 # cell keeps two free sites on either side for pin access and routing.
