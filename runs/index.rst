@@ -25,6 +25,7 @@ r11 clean checkout        5826f23   GDS, sign-off cut     +41.5      0.0        
 r12 clean checkout        deaa5fc   GDS, SIGNOFF PASS     +41.5      0.0        +2.0       0         0       8,756.7        64,494
 r13 release 1.0           7d3944f   GDS, release PASS     +41.5      0.0        +2.0       0         0       8,756.7        64,494
 e02 ECO 1, probe patch    2e66570   ECO route, markers    see e02    see e02    see e02    n/a       32, 42  n/a            64,522
+e03 ECO 1, real patch     3537196   ECO route, markers    n/a        n/a        n/a        n/a       256     n/a            64,862
 ========================  ========  ====================  =========  =========  =========  ========  ======  =============  ======
 
 The records of the runs that decided something:
@@ -51,3 +52,4 @@ The records of the runs that decided something:
    e01_long_pause
    h02_handoff_constraints
    e02_eco1_stages
+   e03_eco1_route

@@ -77,7 +77,7 @@ released yet.
 | sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
 | netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh` (not sign-off's `equiv`) | runs/e03_eco1_route.rst |
 | insertion and placement | 2 start cells removed, no start cell moved | runs/e03_eco1_route.rst |
-| detailed route | ROUTE_STATE | runs/e03_eco1_route.rst |
+| detailed route | not clean: two tries stalled at 256 and 346 violations around the two west macros' pins, and a third was stopped at 1,976 after its first iteration | runs/e03_eco1_route.rst |
 | repair, fill, GDS, sign-off of `itm_eco1`, views of 1.1, release run | not run | |
 
 ## Views
@@ -147,7 +147,11 @@ case. The ECO's flow is not in CI, because it starts from release 1.0's routed d
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
 time goes to global placement.
-CI_TIME_LINE
+`.ci/run` on a fresh clone of commit 72182c4 with an empty HOME passed in 23 min 51 s
+(the flow lane 23 min 50 s, the checks lane 18 min 49 s, the ECO lane 12 min 22 s), with
+the ECO's detailed route running beside it on 12 threads. On a quiet machine commit
+5e4e3fc, without the ECO lane, took 17 min 53 s. The ECO lane has not been timed on a
+quiet machine, so the aim of 20 minutes is not shown to hold.
 
 CI's placement runs the placement stage's steps up to the scan chains
 (`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
