@@ -372,8 +372,9 @@ Fourth round: frame-tag scrub
      - The specification states the invariant that every reader masks every field by the
        word's age and that phase 2 reads only words of phase 1 in the same build. Only the
        tag is defined.
-     - specification, Frame-tag scrub. ``make reset-x`` (no control output unknown after
-       reset) on the ECO's netlist.
+     - specification, Frame-tag scrub. The four-state reset check
+       (``scripts/reset_x_check.sh``) passed on the patched RTL. On the ECO's routed
+       netlist it waits for a routed database (``make eco1-reset-x-gates``).
    * - 34
      - The interface specification credited the bound to the horizontal blanking, which
        gives the zone RAM at most one step a line and none in a one-line frame.
