@@ -79,14 +79,15 @@ y 97.58 um), into which both macros' pins face and where 346 of the 370 new cell
 been placed among the pin wiring. By type they were 135 shorts, 88 end-of-line keep-outs,
 15 end-of-line spacings, 11 metal spacings, 6 cut spacings and 1 cut short. A third
 attempt with the wires of the 205 nets at markers taken off was stopped, because the
-cause was the placement. The placement stage now starts every new cell 4 um below the
-lowest macro within 20 um of its rough place, in the logic rows under the macros, and
-legalizes from there.
+cause looked like the placement. The placement stage was changed to start every new cell
+4 um below the lowest macro within 20 um of its rough place, in the logic rows under the
+macros, and to legalize from there.
 
 The lowered placement made the route worse. With every new cell started below the
 macros (legalized within 7.9 um of that start), the second attempt's first iteration
-ended with 1,976 violations against 897, since the patch's 45 pin nets and its inputs
-now crossed 40 to 90 um of logic rows. That route was stopped after its first iteration,
+ended with 1,976 violations against 897. The likely reason, not checked in a marker
+report, is that the patch's 45 pin nets and its inputs now crossed 40 to 90 um of logic
+rows. That route was stopped after its first iteration,
 and the placement stage was set back to the rough places.
 
 The third try kept the channel placement and held the wires of every net that the ECO
@@ -104,9 +105,9 @@ stopped once on DRT-1231::
     [INFO DRT-0199]   Number of violations = 346.
     ... 346 in the next four iterations
 
-So clearing the guides does not make the router take the other nets' wires as fixed,
-and the violations lie between the new wires and the old ones around the two macros'
-pins. That try was stopped after it had stalled at 346 for five iterations.
+So clearing the guides does not make the router take the other nets' wires as fixed.
+That try was stopped after it had stalled at 346 for five iterations, before the router
+wrote its marker report, so where those 346 lay was not recorded.
 
 What was not run
 ================
