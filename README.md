@@ -77,7 +77,7 @@ released yet.
 | sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
 | netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh` (not sign-off's `equiv`) | runs/e03_eco1_route.rst |
 | insertion and placement | 2 start cells removed, no start cell moved | runs/e03_eco1_route.rst |
-| detailed route | not clean: two tries stalled at 256 and 346 violations around the two west macros' pins, and a third was stopped at 1,976 after its first iteration | runs/e03_eco1_route.rst |
+| detailed route | not clean: two tries stalled at 256 violations (all in the channel between the two west macros) and 346, and a third was stopped at 1,976 after its first iteration | runs/e03_eco1_route.rst |
 | repair, fill, GDS, sign-off of `itm_eco1`, views of 1.1, release run | not run | |
 
 ## Views
