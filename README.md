@@ -147,11 +147,10 @@ case. The ECO's flow is not in CI, because it starts from release 1.0's routed d
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
 time goes to global placement.
-`.ci/run` on a fresh clone of commit 72182c4 with an empty HOME passed in 23 min 51 s
-(the flow lane 23 min 50 s, the checks lane 18 min 49 s, the ECO lane 12 min 22 s), with
-the ECO's detailed route running beside it on 12 threads. On a quiet machine commit
-5e4e3fc, without the ECO lane, took 17 min 53 s. The ECO lane has not been timed on a
-quiet machine, so the aim of 20 minutes is not shown to hold.
+`.ci/run` on a fresh clone of commit d3ee08d with an empty HOME, on a quiet machine,
+passed in 17 min 17 s: the flow lane 17 min 16 s, the checks lane 14 min 57 s and the
+ECO lane 7 min 32 s. On commit 72182c4, with the ECO's detailed route running beside it
+on 12 threads, it took 23 min 51 s.
 
 CI's placement runs the placement stage's steps up to the scan chains
 (`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
