@@ -287,7 +287,7 @@ ci-checks: ci-function model-check unit bench-fails route-markers-fails check-fl
 ci-function:
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
 
-ci-eco1: ci-eco1-function eco1-cases-check eco1-bench-checks eco1-bench-checks-fails
+ci-eco1: ci-eco1-function eco1-cases-check eco1-bench-checks eco1-bench-checks-fails eco1-stats-unit
 
 ci-eco1-function: eco1-source
 	signoff run signoff/itm_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_eco1_function

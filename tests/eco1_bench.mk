@@ -4,7 +4,7 @@ ECO1_SOURCE ?= build/eco1/source
 ECO1_CASES_CHECK := build/eco1/cases_check
 ECO1_NO_FORWARDING := build/eco1/no_forwarding
 
-.PHONY: eco1-cases-check eco1-bench-checks eco1-bench-seeds eco1-bench-checks-fails
+.PHONY: eco1-cases-check eco1-bench-checks eco1-bench-seeds eco1-bench-checks-fails eco1-stats-unit
 
 # The patched generator in the ECO copy must give every committed case file byte for
 # byte, those of the release 1.0 runs included.
@@ -31,3 +31,12 @@ eco1-bench-checks-fails: eco1-source
 	! bash tests/eco1_bench_checks.sh $(ECO1_NO_FORWARDING) > $(ECO1_NO_FORWARDING)/checks.log
 	grep "^FAIL" $(ECO1_NO_FORWARDING)/checks.log
 	grep -q "Assertion failed in itm_tb.dut.u_histogram.u_check" $(ECO1_NO_FORWARDING)/checks.log
+
+# The statistics unit bench on the patched copy. Its Makefile lists the RTL by
+# hand, so the list is given again here with the scrub unit.
+ECO1_STATS_RTL := itm_pkg.sv itm_sram_128x64_rf.sv itm_sram_256x64.sv itm_sram_256x32.sv itm_tag_scrub.sv \
+	itm_histogram.sv itm_zone_stats.sv itm_curve_generator.sv itm_curve_ram.sv
+eco1-stats-unit: eco1-source
+	rm -rf build/unit/stats_eco1
+	$(MAKE) -C tests/unit/stats ROOT=$(abspath $(ECO1_SOURCE)) BUILD=$(abspath build/unit/stats_eco1) \
+		RTL="$(addprefix $(abspath $(ECO1_SOURCE))/rtl/,$(ECO1_STATS_RTL))"

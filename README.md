@@ -73,7 +73,7 @@ released yet.
 | part | state | record |
 |---|---|---|
 | specification, interface specification, review round four (rows 30 to 40) | written before the RTL patch | `doc/` |
-| RTL patch, model patch, bench runs `long_pause`, `scrub`, `last_mean` | every run passes on the patched copy; `long_pause` and `last_mean` fail on 1.0's RTL | runs/e01_long_pause.rst |
+| RTL patch, model patch, bench runs `long_pause`, `scrub`, `last_mean` | every run passes on the patched copy; `long_pause` and `last_mean` fail on 1.0's RTL; the statistics unit bench's seven runs pass on the patched RTL (`make eco1-stats-unit`, in CI) | runs/e01_long_pause.rst |
 | sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
 | netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh` (not sign-off's `equiv`) | runs/e03_eco1_route.rst |
 | insertion and placement | 2 start cells removed, no start cell moved | runs/e03_eco1_route.rst |
@@ -142,8 +142,8 @@ second lane runs `signoff run signoff/itm.toml --only lock,design,bench,coverage
 checks the tables and ΔE ITP, and runs the unit benches, the mutant proofs and the other
 failure cases. The third makes the patched copy of functional ECO 1 (`make eco1-source`)
 and runs `signoff run signoff/itm_eco1.toml --only lock,design,bench,coverage,mutants` on
-it, then the ECO's case-file check and its bound assertions from zeros, with their failure
-case. The ECO's flow is not in CI, because it starts from release 1.0's routed database.
+it, then the ECO's case-file check, its bound assertions from zeros with their failure
+case, and the statistics unit bench on the patched RTL (`make eco1-stats-unit`). The ECO's flow is not in CI, because it starts from release 1.0's routed database.
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
 time goes to global placement.
@@ -172,7 +172,7 @@ scripts. It takes about two hours. The abstract and the timing models are commit
 | `make libs` | restricted Liberty files, derived from the kit by removing cells |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one flow stage each, with its database under `build/itm/` |
 | `make global` | CI's placement, up to global placement and the scan chains, legalized, in `build/itm/global/` |
-| `make ci` | the test command, in two lanes (above) |
+| `make ci` | the test command, in three lanes (above) |
 | `make records RUN=rNN` | routed layout picture, congestion map and worst paths of a run, for `doc/` and `runs/` |
 | `make audit`, `audit-final` | banned cells and SLVT share of the placed or final netlist |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, layers |
