@@ -80,40 +80,6 @@ foreach net [$block getNets] {
 }
 puts "eco1_route: non-default rule taken off [expr {[llength $rules] / 2}] nets for the route"
 
-# Held wires
-# The router reroutes every net that has guides, and after the channel
-# placement it stalled at 256 markers. Nets that kept their wires lose their
-# guides for the route, so that the router takes their wires as they stand
-# and routes the nets without wires. A net whose wires a retry below destroys
-# gets its guides back first.
-set saved_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set saved_guides [$net getName] $guides
-    $net clearGuides
-}
-puts "eco1_route: [dict size $saved_guides] nets keep their wires and lose their guides for the route"
-proc restore_guides {net} {
-    global saved_guides
-    if {![dict exists $saved_guides [$net getName]]} {
-        return
-    }
-    foreach guide [dict get $saved_guides [$net getName]] {
-        lassign $guide layer via_layer x_min y_min x_max y_max congested
-        set box [odb::Rect]
-        $box init $x_min $y_min $x_max $y_max
-        odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-    dict unset saved_guides [$net getName]
-}
-
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched, and it can end with markers between a new wire and an
 # old one that it does not move. The wires of that pin's net, or of every
@@ -154,7 +120,6 @@ while 1 {
         puts "eco1_route: attempt $attempt ended with $markers markers; the wires of [dict size $marked] nets are routed again"
         dict for {name net} $marked {
             if {[$net getWire] ne "NULL"} {
-                restore_guides $net
                 odb::dbWire_destroy [$net getWire]
             }
         }
@@ -176,7 +141,6 @@ while 1 {
     set net [$iterm getNet]
     puts "eco1_route: DRT-1231 on $pin_name; the wires of [$net getName] are routed again"
     if {[$net getWire] ne "NULL"} {
-        restore_guides $net
         odb::dbWire_destroy [$net getWire]
     }
 }
