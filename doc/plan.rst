@@ -881,8 +881,10 @@ target            content
                   its leaf net; new chain lengths in ``reports/scan_chains.txt``; start cells
                   that drive nothing once the pins are intercepted removed, back to the first
                   cell with another load (``reports/removed_cells.txt``)
-``eco1-place``    fillers out, new cells from the mean place of their neighbours, legalized with
-                  every start cell locked and two free sites beside each new cell
+``eco1-place``    fillers out; each new cell, flops first, from the mean place of its neighbours
+                  to the nearest 5 um square whose cells, new ones and their padding included,
+                  fill at most 40% of its rows; legalized from there with every start cell
+                  locked and two free sites beside each new cell
 ``eco1-route``    incremental global route and detailed route of every net without wires (the
                   stages above take the wires off each net whose pins they change), to no
                   router marker; when the router stops on DRT-1231 or ends with markers, the
