@@ -885,11 +885,15 @@ target            content
                   to the nearest 5 um square whose cells, new ones and their padding included,
                   fill at most 40% of its rows; legalized from there with every start cell
                   locked and two free sites beside each new cell
-``eco1-route``    incremental global route and detailed route of every net without wires (the
-                  stages above take the wires off each net whose pins they change), to no
-                  router marker; when the router stops on DRT-1231 or ends with markers, the
-                  wires of that pin's net or of the nets with markers go as well, for up to
-                  four attempts
+``eco1-route``    incremental global route of every net without wires (the stages above take
+                  the wires off each net whose pins they change), then a detailed route of
+                  the whole block on its guides, non-default rules included, to no router
+                  marker; when the router stops on DRT-1231 or ends with markers, the wires
+                  of that pin's net or of the nets with markers go again, for up to four
+                  attempts. An incremental detailed route, of the nets without wires only,
+                  ended with the same 201 markers however many nets around them it routed
+                  again (record e04), so the detailed route reroutes every net, and the
+                  ``nets_rerouted`` goal is not met
 ``eco1-repair``   setup, hold, slew, capacitance and clock-pin slew on extracted wires, as in the
                   block's ECO stage; repair sizes only new cells, and nothing changes when
                   nothing misses

@@ -1,4 +1,5 @@
-# ECO 1 routing of every net without wires
+# ECO 1 route: incremental global route of the nets without wires, then a
+# detailed route of the whole block
 
 source flow/lib.tcl
 source flow/route_markers.tcl
@@ -66,25 +67,30 @@ foreach inst $aside place $places {
 global_route -end_incremental -verbose
 puts "eco1_route: [llength $aside] cells put aside for the global route"
 
-# Detailed route
-# With their non-default rule in place, the router marked the tapered ends
-# of the clock root nets against the rails, far from any change, and could
-# not clear them in 60 iterations. The rule is taken off for the route and
-# put back before the database is written.
-set rules {}
+# Detailed route of the whole block
+# The incremental detailed route, with only the nets without wires to route,
+# ended with the same 201 markers, byte for byte, in the dense rows beside the
+# zone RAM, whether the wires of the 140 nets that the markers named or of
+# 1,634 nets around them were taken off for a further attempt. Every signal
+# net therefore loses its wires here, and the router routes the block again
+# on its guides, as the block's own route stage did, non-default rules
+# included. The placement stays as it is.
+set destroyed 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend rules $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-puts "eco1_route: non-default rule taken off [expr {[llength $rules] / 2}] nets for the route"
+puts "eco1_route: the wires of $destroyed more nets taken off for the route of the whole block"
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, and it can end with markers between a new wire and an
-# old one that it does not move. The wires of that pin's net, or of every
-# signal net with a marker, are then destroyed as well and the route is run
-# again, up to four times.
+# Should the router stop on a pin without an access point (DRT-1231), as the
+# incremental routes did on one scan-enable pin, or end with markers, the
+# wires of that pin's net or of every signal net with a marker are destroyed
+# and the route is run again, up to four times.
 set attempt 0
 while 1 {
     incr attempt
@@ -146,17 +152,17 @@ while 1 {
 }
 
 set unrouted 0
-foreach net $open_nets {
-    if {[$net getWire] eq "NULL"} {
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
         puts "eco1_route: [$net getName] has no wire after the route"
         incr unrouted
     }
 }
 if {$unrouted > 0} {
     error "eco1_route: $unrouted nets without wires"
-}
-foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
 }
 
 write_db $build/$target.odb

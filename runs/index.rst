@@ -53,3 +53,4 @@ The records of the runs that decided something:
    h02_handoff_constraints
    e02_eco1_stages
    e03_eco1_route
+   e04_eco1_route
