@@ -103,7 +103,7 @@ came only with wires in place. Release 1.0's own route went 13,426, 8 after the 
 iteration and 0 after the fourth (r13). The placement is that of the stage above, with no
 start cell moved.
 
-The price is the ``nets_rerouted`` goal. The issue's bound is what the patch needs: the
+The price is the ``nets_rerouted`` goal, whose bound is what the patch needs: the
 109 start nets whose pins the patch changes (``make eco1-insert``). Routing the whole
 block again changes the wires of about every net, so that goal is missed, and it stands
 in ``signoff/pending`` with its figure.
