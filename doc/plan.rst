@@ -895,8 +895,11 @@ target            content
                   again (record e04), so the detailed route reroutes every net, and the
                   ``nets_rerouted`` goal is not met
 ``eco1-repair``   setup, hold, slew, capacitance and clock-pin slew on extracted wires, as in the
-                  block's ECO stage; repair sizes only new cells, and nothing changes when
-                  nothing misses
+                  block's ECO stage, and nothing changes when nothing misses. First, each start
+                  net with both start loads and patch loads gets a buffer at its driver for the
+                  patch loads (``eco1_site_buffer_*``). The repair may then buffer any net; a
+                  start cell that it resizes keeps the new size only at the same width, and
+                  every start cell stays locked in the legalization
 ``eco1-reroute``  the route stage again for what the repair changed
 ``eco1-fill``     the start fillers back wherever no new cell lies, the gaps filled
 ``eco1-final``,   ``flow/finish.tcl`` and ``flow/stream.sh`` on ``build/eco1/``

@@ -64,36 +64,106 @@ foreach inst [$block getInsts] {
 set handle_cells [open $build/reports/patch_cells.txt]
 set patch_cells [split [string trim [read $handle_cells]] "\n"]
 close $handle_cells
-foreach inst [$block getInsts] {
-    if {[$inst getName] ni $patch_cells && [[$inst getMaster] getType] eq "CORE"} {
-        $inst setDoNotTouch 1
+
+# Site buffers
+# A start net that the patch reads carries its old loads and, since the new
+# cells lie in free rows up to 20 um and more away, a long branch to the
+# patch. On the first routed database that branch took the slew on the QN of
+# u_curve_generator.state[0] to 397 ps against 320 and start paths from it
+# to -58 ps. Each start net with both start loads and patch loads therefore
+# gets a buffer at its driver for the patch loads, which the repair below may
+# size. The repair cannot buffer such a net itself, since its start loads are
+# kept from change.
+set site_buffers 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+        continue
     }
+    set driver NULL
+    set start_loads 0
+    set patch_loads {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {$name in $patch_cells} {
+            lappend patch_loads $iterm
+        } else {
+            incr start_loads
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getInst] getName] in $patch_cells || $start_loads == 0 || [llength $patch_loads] == 0} {
+        continue
+    }
+    set pins {}
+    foreach iterm $patch_loads {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    incr site_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+        -buffer_name eco1_site_buffer_$site_buffers -net_name eco1_site_net_$site_buffers
+    # The buffer drives the first patch load now; insert_buffer names it
+    # otherwise when the net has one patch load.
+    set buffer [[[[lindex $patch_loads 0] getNet] getFirstOutput] getInst]
+    if {[$buffer getMaster] ne [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] || [$buffer getName] in $patch_cells} {
+        error "eco1_repair: no new buffer drives [[lindex $patch_loads 0] getName]"
+    }
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend patch_cells [$buffer getName]
 }
+puts "eco1_repair: $site_buffers start nets give their patch loads a buffer at the driver"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/4_route.spef
+}
+
+# The repair may buffer any net. A start cell that it resizes keeps the new
+# size only where the width stays, as between threshold-voltage flavours, so
+# that no start cell moves; any other size goes back. Keeping start cells
+# from change instead stops the repair (RSZ-3006) on the first start net
+# that it wants to buffer.
 foreach net $slew_nets {
     set driver [[$net getFirstOutput] getInst]
     puts "eco1_repair: [$driver getName] ([[$driver getMaster] getName]) to BUFx12f_ASAP7_75t_SL for [$net getName]"
-    $driver setDoNotTouch 0
     $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 }
 if {$electrical_misses > 0} {
     repair_design
 }
-if {$worst_setup < 0} {
-    repair_timing -setup
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
-if {$worst_hold < 0} {
+if {[sta::worst_slack -min] < 0} {
     repair_timing -hold
 }
+set reverted 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || $name in $patch_cells} {
+        continue
+    }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
+    if {[$inst getMaster] eq $old_master} {
+        continue
+    }
+    if {[[$inst getMaster] getWidth] == [$old_master getWidth]} {
+        incr kept
+    } else {
+        $inst swapMaster $old_master
+        incr reverted
+    }
+}
+puts "eco1_repair: $kept start cells resized in place, $reverted resizes of start cells undone"
 puts [format "eco1_repair: worst setup %.1f ps, worst hold %.1f ps after repair" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Legalization with the unchanged start cells locked
+# Legalization with every start cell locked
 set changed {}
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-            && $name ni $patch_cells} {
+    if {[dict exists $before $name] && $name ni $patch_cells} {
         $inst setPlacementStatus LOCKED
     } else {
         lappend changed $inst
@@ -103,8 +173,7 @@ detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-            && $name ni $patch_cells} {
+    if {[dict exists $before $name] && $name ni $patch_cells} {
         $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
 }
