@@ -900,8 +900,12 @@ target            content
                   patch loads (``eco1_site_buffer_*``). The repair may then buffer any net; a
                   start cell that it resizes keeps the new size only at the same width, and
                   every start cell stays locked in the legalization
-``eco1-reroute``  the route stage again for what the repair changed
+``eco1-reroute``  the route stage again after the repair
 ``eco1-fill``     the start fillers back wherever no new cell lies, the gaps filled
+``eco1-eco``      the block's own ECO stage, ``flow/eco.tcl`` unchanged, in ``build/eco1/eco/``:
+                  a hold miss on extracted wires goes by giving the clock leaf buffer of the
+                  launching register its LVT twin where hold and setup then pass, else by
+                  hold buffers and a route of what changed
 ``eco1-final``,   ``flow/finish.tcl`` and ``flow/stream.sh`` on ``build/eco1/``
 ``eco1-gds``
 ================  ==================================================================================

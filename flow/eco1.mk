@@ -17,7 +17,7 @@ ECO1_NETLIST_SOURCES = $(wildcard $(ECO1_PATCHES)/netlist/*.sv) $(ECO1_PATCHES)/
 ECO1_FROZEN_SOURCES := design.json $(shell find rtl tb model tests/cases -type f -not -path '*__pycache__*' | sort)
 
 .PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-insert eco1-place eco1-route eco1-repair eco1-reroute \
-	eco1-fill eco1-final eco1-gds
+	eco1-fill eco1-eco eco1-final eco1-gds
 
 define eco1_stamp
 $(ECO1_STAMPS)/$(1): $(2) FORCE
@@ -119,10 +119,23 @@ $(eval $(call eco1_stamp,reroute,flow/eco1_route.tcl flow/route_markers.tcl flow
 $(ECO1_DIR)/5_2_route.odb: $(ECO1_STAMPS)/reroute
 	$(call eco1_stage,flow/eco1_route.tcl,ECO1_ROUTE_FROM=5_1_repair ECO1_ROUTE_TO=5_2_route,5_2_route)
 
-eco1-fill: $(ECO1_DIR)/5_3_eco.odb
+eco1-fill: $(ECO1_DIR)/5_3_fill.odb
 $(eval $(call eco1_stamp,fill,flow/eco1_fill.tcl flow/eco_extract.tcl flow/lib.tcl constraints/itm_flow.sdc $(ECO1_DIR)/5_2_route.odb))
-$(ECO1_DIR)/5_3_eco.odb: $(ECO1_STAMPS)/fill
-	$(call eco1_stage,flow/eco1_fill.tcl,,5_3_eco)
+$(ECO1_DIR)/5_3_fill.odb: $(ECO1_STAMPS)/fill
+	$(call eco1_stage,flow/eco1_fill.tcl,,5_3_fill)
+
+# The block's own ECO stage (flow/eco.tcl) on the filled database, in a
+# folder of its own: the last hold misses on extracted wires go by swapping
+# a clock leaf buffer for its LVT twin where that serves, else by hold
+# buffers and a route of what changed; nothing changes when nothing misses.
+eco1-eco: $(ECO1_DIR)/5_3_eco.odb
+$(eval $(call eco1_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/route_markers.tcl flow/lib.tcl \
+	constraints/itm_flow.sdc $(ECO1_DIR)/5_3_fill.odb))
+$(ECO1_DIR)/5_3_eco.odb: $(ECO1_STAMPS)/eco
+	rm -rf $(ECO1_DIR)/eco && mkdir -p $(ECO1_DIR)/eco/reports
+	cp $(ECO1_DIR)/5_3_fill.odb $(ECO1_DIR)/eco/5_route.odb
+	$(call eco1_stage,flow/eco.tcl,BUILD_DIR=$(ECO1_DIR)/eco,5_4_eco)
+	cp $(ECO1_DIR)/eco/5_3_eco.odb $@
 
 # Final database and GDS by the block's own scripts
 eco1-final: $(ECO1_DIR)/6_final.odb
@@ -183,3 +196,10 @@ eco1-scan-flush-fails: $(ECO1_DIR)/6_final.v
 
 eco1-reset-x-gates: $(ECO1_DIR)/6_final.v
 	scripts/reset_x_check.sh --netlist $(ECO1_DIR)/6_final.v --out build/verif/eco1_reset_x_gates
+
+# Records of the ECO's routed run: its layout picture and the worst paths of
+# its last whole sign-off run
+.PHONY: eco1-records
+eco1-records: $(ECO1_DIR)/6_final.gds
+	GDS=$(ECO1_DIR)/6_final.gds IMAGE=doc/layout_eco1.png klayout -zz -r flow/image_routed.py
+	python3 scripts/worst_paths.py build/signoff/itm_eco1/timing --run $(RUN) --output runs/$(RUN)_paths.txt

@@ -66,16 +66,16 @@ foreach vt {L SL} {
 filler_placement -prefix ECO1_FILLER_ $fillers
 global_connect
 check_placement -verbose
-write_db $build/5_3_eco.odb
+write_db $build/5_3_fill.odb
 
 # Timing on extracted wires, in a session of its own (flow/eco_extract.tcl)
-set lines [exec env ECO_DATABASE=$build/5_3_eco.odb ECO_SPEF=$build/5_3_eco.spef \
+set lines [exec env ECO_DATABASE=$build/5_3_fill.odb ECO_SPEF=$build/5_3_fill.spef \
     openroad -no_splash -no_init -exit flow/eco_extract.tcl 2>@1]
 if {![string match "*ECO_EXTRACT_DONE*" $lines]} {
     error "eco1_fill: the extraction did not finish:\n$lines"
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco.spef
+    read_spef -corner $corner $build/5_3_fill.spef
 }
 puts [format "eco1_fill: worst setup %.1f ps, worst hold %.1f ps on extracted wires" \
     [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -147,9 +147,13 @@ reason = "the old read flag logic of the zone RAM wrapper, a NOR2 and an INV, wh
 
 # What the ECO may change
 # No start cell moves, and only the two cells of the old read flag logic go.
-# The cells added and the nets routed again are recorded; their bounds follow
-# from the patch's cell count (make eco1-patch) and the hold buffers that the
-# SRAM pins it drives need.
+# Cells added: the patch's 370 cells (make eco1-patch), one buffer for each of
+# the 54 start nets that feed both start cells and the patch (make
+# eco1-repair, eco1_site_buffer_*), and the 3 buffers of the repair.
+# Nets routed again: the 109 start nets whose pins the insertion changes
+# (make eco1-insert); the site buffers and the repair's buffers sit on those
+# nets. The route of the whole block changes far more (record e04), so that
+# goal is missed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -160,9 +164,28 @@ max = 2
 
 [[goal]]
 figure = "cells_added"
+max = 427
 
 [[goal]]
 figure = "nets_rerouted"
+max = 109
+
+# Hand-off views of release 1.1, committed and rebuilt by make eco1-handoff
+[[rebuilt]]
+committed = "views/eco1/itm.lef"
+built = "build/handoff_eco1/itm.lef"
+
+[[rebuilt]]
+committed = "views/eco1/itm_SS.lib"
+built = "build/handoff_eco1/itm_SS.lib"
+
+[[rebuilt]]
+committed = "views/eco1/itm_TT.lib"
+built = "build/handoff_eco1/itm_TT.lib"
+
+[[rebuilt]]
+committed = "views/eco1/itm_FF.lib"
+built = "build/handoff_eco1/itm_FF.lib"
 
 # Faults of the frame-tag scrub
 [[fault]]
