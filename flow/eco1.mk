@@ -80,10 +80,10 @@ $(ECO1_PATCH)/patch.txt: $(ECO1_STAMPS)/patch
 		| tee $(ECO1_PATCH)/cells.txt
 	mv $@.new $@
 
-# A copy of the sites without its first port bit must be refused.
+# A copy of the sites without its first input bit must be refused.
 .PHONY: eco1-patch-fails
 eco1-patch-fails: $(ECO1_PATCH)/patch.txt
-	python3 -c 'import json, sys; sites = json.load(open(sys.argv[1])); del sites["sites"][sorted(sites["sites"])[0]]; \
+	python3 -c 'import json, sys; sites = json.load(open(sys.argv[1])); del sites["inputs"][sorted(sites["inputs"])[0]]; \
 		json.dump(sites, open(sys.argv[2], "w"))' $(ECO1_PATCHES)/netlist/sites.json $(ECO1_PATCH)/sites_short.json
 	@if python3 scripts/eco_patch_netlist.py $(ECO1_PATCH)/patch.json $(ECO1_PATCH)/sites_short.json \
 		$(ECO1_PATCH)/patch_short.txt > $(ECO1_PATCH)/short.log 2>&1; then \

@@ -107,3 +107,58 @@ The price is the ``nets_rerouted`` goal, whose bound is what the patch needs: th
 109 start nets whose pins the patch changes (``make eco1-insert``). Routing the whole
 block again changes the wires of about every net, so that goal is missed, and it stands
 in ``signoff/pending`` with its figure.
+
+Repair, second route, the block's ECO stage
+===========================================
+
+The repair on the extracted wires of try 6 (``make eco1-repair``) read::
+
+    eco1_repair: worst setup -94.9 ps, worst hold -2.5 ps, 41 slew or capacitance misses on extracted wires
+
+The patch's loads, now 10 to 20 um from the registers that they read, had taken the
+slew on the QN of ``u_curve_generator.state[0]`` to 397 ps (limit 320) and start paths
+from it to -58.5 ps (``status[34]``); the worst path ran from ``state[1]`` into the zone
+scrub's address. With every start cell kept from change, ``repair_design`` stopped on
+RSZ-3006, since it could not put a buffer before a kept load. The stage now gives each
+start net that has both start loads and patch loads a BUFx4 at its driver for the patch
+loads, lets the repair buffer any net and keeps a resize of a start cell only at the
+same width (commit 3cd72cd)::
+
+    eco1_repair: 54 start nets give their patch loads a buffer at the driver
+    [INFO RSZ-0038] Inserted 1 buffers in 3 nets.
+    [INFO RSZ-0040] Inserted 2 buffers.
+    eco1_repair: 0 start cells resized in place, 0 resizes of start cells undone
+    eco1_repair: worst setup 26.0 ps, worst hold 1.1 ps after repair
+
+The three repair buffers sit on nets that already carry a site buffer. The legalizer moved
+the 427 new cells by at most 0.8 um with every start cell locked. The route stage then
+ran again on the 111 nets whose pins had changed, as a route of the whole block: 13,550,
+1,245, 623, 18 and 0 violations, 40 min 31 s, 25.4 GB at its peak, no DRT-1231.
+
+On the filled database's extracted wires, setup was +19.4 ps and hold -2.2 ps at FF, on
+``u_spatial.u_luma_linebuf.g_bank[0].u_line.u_macro/wd_in[179]``, a start path far from
+the patch whose wires the route had changed. The block's own ECO stage, ``flow/eco.tcl``
+unchanged, now runs on the filled database (``make eco1-eco``, commit 8d1863c)::
+
+    eco: worst hold -2.2 ps on extracted wires (margin 0.0)
+    eco: 0 slew or capacitance misses on extracted wires
+    eco: clkbuf_leaf_135_pix_clk from BUFx8_ASAP7_75t_SL to BUFx8_ASAP7_75t_L: worst hold -2.19 to 0.13 ps, worst setup 19.4 ps
+    eco: 1 clock leaf buffers swapped; worst hold 0.13 ps, worst setup 19.4 ps (19.4 before)
+
+No wire changed. ``flow/finish.tcl`` and ``flow/stream.sh`` then wrote the final
+database, netlist and GDS, and ``make eco1-handoff`` the views of 1.1.
+
+Own checks on the ECO's database
+================================
+
+==========================  ==============================================================
+check                       result
+==========================  ==============================================================
+cell audit                  pass (``make eco1-audit``)
+clock tree, insertion/skew  SS 272.3 / 64.9 ps, TT 218.8 / 54.9, FF 196.3 / 55.0, 8,455
+                            sinks: pass (``make eco1-clock-check``)
+scan flush                  pass, 17 chains, 609 clocks, chain 15 at 545 flops
+                            (``make eco1-scan-flush``)
+scan flush, 1.0 lengths     fails on chain 15 (526 against 545), as it must
+                            (``make eco1-scan-flush-fails``)
+==========================  ==============================================================
