@@ -155,6 +155,13 @@ Own checks on the ECO's database
 check                       result
 ==========================  ==============================================================
 cell audit                  pass (``make eco1-audit``)
+four-state reset, routed    pass, 2,500 pixel and 236 ring clocks
+                            (``make eco1-reset-x-gates``)
+hand-off views and their    HANDOFF CHECK PASS, HANDOFF CONSTRAINTS CHECK PASS
+check                       (``make eco1-handoff-check``)
+patch sites without an      refused, as they must be (``make eco1-patch-fails``, after the
+input bit                   fix of commit 684f951; before it the target stopped on a
+                            KeyError)
 clock tree, insertion/skew  SS 272.3 / 64.9 ps, TT 218.8 / 54.9, FF 196.3 / 55.0, 8,455
                             sinks: pass (``make eco1-clock-check``)
 scan flush                  pass, 17 chains, 609 clocks, chain 15 at 545 flops
@@ -162,3 +169,96 @@ scan flush                  pass, 17 chains, 609 clocks, chain 15 at 545 flops
 scan flush, 1.0 lengths     fails on chain 15 (526 against 545), as it must
                             (``make eco1-scan-flush-fails``)
 ==========================  ==============================================================
+
+Sign-off of ``itm_eco1``
+========================
+
+``signoff run signoff/itm_eco1.toml -j 8 --record`` ran on that database in the
+integration checkout at commit 8d1863c with ``views/eco1/`` copied in (committed in
+684f951), and wrote the 15 figures that ``runs/signoff.csv`` now holds for ``itm_eco1``.
+It took 31 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 41 s
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    6 of 6 items passed, 103 s
+    PASS  grid         7 of 7 items passed, 137 s
+    PASS  coverage     3 of 3 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 227 s
+    PASS  parasitics   3 of 3 items passed, 288 s
+    PASS  electrical   13 of 13 items passed, 289 s
+    PASS  crossings    8 of 8 items passed, 291 s
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  corners      11 of 11 items passed, 302 s
+    PASS  frozen       6 of 6 items passed, 367 s
+    PASS  lvs          7 of 7 items passed, 532 s
+    PASS  exceptions   3 of 3 items passed, 562 s
+    PASS  constrained  19 of 19 items passed, 562 s
+    PASS  clocks       16 of 16 items passed, 563 s
+    PASS  sdc          21 of 21 items passed, 563 s
+    PASS  macros       19 of 19 items passed, 659 s
+    PASS  power        4 of 4 items passed, 834 s
+    PASS  routing      6 of 6 items passed, 1210 s
+    PASS  ir           2 of 2 items passed, 1272 s
+    PASS  gatesim      22 of 22 items passed, 1300 s
+    PASS  rtl          6 of 6 items passed, 1750 s
+    PASS  drc          3 of 3 items passed, 1754 s
+    PASS  mutants      2 of 2 items passed, 1831 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 21541 (at most 109)
+    PASS  faults       2 of 2 items passed, 46 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL itm_eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, record
+
+=================================  =================================================
+figure                             e04 (release 1.0, r13)
+=================================  =================================================
+setup slack, func, SS / TT / FF    +19.4 / +232.5 / +264.6 ps (+41.5 / +220.3 /
+                                   +263.1)
+hold slack, FF / TT / SS           +0.127 / +15.5 / +22.8 ps, both modes (+2.0 /
+                                   +16.6 / +25.5)
+clock-pin slew at TT               55.23 ps (55.27), limit 60
+port skew, pix_clk at SS           27.6 ps (27.1)
+IR drop                            1.68% (1.67%)
+power on the workload              73.29 mW (73.2)
+cell area                          8,804.8 um2 (8,756.7)
+wire length                        294,298 um (288,162)
+equiv                              8,911 registers, 49 outputs, 1,332 macro inputs
+                                   against the resynthesized patched RTL
+rtl                                8,989 registers' next states against the patched
+                                   copy
+gatesim                            22 of 22, the three new runs included, on the
+                                   synthesized and the final netlist
+coverage, main bench               99.7% of lines, 98.4% of branches
+mutants                            93.3%, control 90.0%
+faults                             ``scrub_off`` caught by ``test=long_pause``,
+                                   ``last_mean_pending`` by ``test=last_mean``
+frozen                             ports, pins, pin order, outline and placement
+                                   unchanged; cells_added 427, cells_removed 2,
+                                   cells_resized 1 (the clock leaf), cells_moved 0,
+                                   nets_rerouted 21,541
+=================================  =================================================
+
+The worst setup path is the patch's own, from ``u_curve_generator.state[1]`` to the zone
+scrub's ``scrub_address[6]``; the worst hold, +0.127 ps at FF, is the luma line buffer's
+path that the block's ECO stage mended. ``runs/e04_paths.txt`` has both paths, and
+``doc/layout_eco1.png`` the layout (``make eco1-records RUN=e04``).
+
+So every check passes but ``goals``: the route of the whole block changed the wires of
+21,541 start nets against the 109 that the patch needs. This run is no sign-off of
+release 1.1, and the figures in ``runs/signoff.csv`` are those of a database that was
+built stage by stage in one checkout while the stages changed, not by one ``make`` from a
+clean checkout.
+
+What was not run
+================
+
+The release run: ``make signoff`` from a clean checkout, which rebuilds 1.0 and the ECO
+and runs both configurations with ``--release``. The ``--release`` run of ``itm_eco1``
+would fail on the same goal. Holding the other nets' wires, as special nets in a scratch
+session with the new wiring spliced back (``signoff help closing``, ECOs), was not tried.
