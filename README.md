@@ -68,7 +68,8 @@ and the flow scripts of 1.0 stay as they are, so `make` still rebuilds 1.0, and 
 change lives in `eco/` as RTL, bench and model patches, a netlist patch and its sites.
 `make eco1` runs the ECO's stages from `build/itm/6_final.odb` into `build/eco1/`
 (specification, Functional ECO), and `signoff/itm_eco1.toml` signs it off. It is not
-released yet.
+released: its sign-off fails on one goal, the nets routed again, and no release run has
+been made.
 
 | part | state | record |
 |---|---|---|
@@ -76,9 +77,19 @@ released yet.
 | RTL patch, model patch, bench runs `long_pause`, `scrub`, `last_mean` | every run passes on the patched copy; `long_pause` and `last_mean` fail on 1.0's RTL; the statistics unit bench's seven runs pass on the patched RTL (`make eco1-stats-unit`, in CI) | runs/e01_long_pause.rst |
 | sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
 | netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh` (not sign-off's `equiv`) | runs/e03_eco1_route.rst |
-| insertion and placement | 2 start cells removed, no start cell moved | runs/e03_eco1_route.rst |
-| detailed route | not clean: two tries stalled at 256 violations (all in the channel between the two west macros) and 346, and a third was stopped at 1,976 after its first iteration | runs/e03_eco1_route.rst |
-| repair, fill, GDS, sign-off of `itm_eco1`, views of 1.1, release run | not run | |
+| insertion and placement | 2 start cells removed, no start cell moved; the new cells in 5 um squares under 40% full | runs/e03_eco1_route.rst, runs/e04_eco1_route.rst |
+| detailed route | clean, as a route of the whole block after an incremental global route; every incremental detailed route stalled (at 201 markers in tries 4 and 5, the same ones however many nets around them were freed) | runs/e04_eco1_route.rst |
+| repair and the block's ECO stage | 54 site buffers and 3 repair buffers; one clock leaf given its LVT twin for hold | runs/e04_eco1_route.rst |
+| own checks on the ECO's database | cell audit, clock tree (SS insertion 272.3 ps, skew 64.9 ps), scan flush with chain 15 at 545 flops, four-state reset, hand-off check: all pass | runs/e04_eco1_route.rst |
+| sign-off of `itm_eco1` | SIGNOFF FAIL: 30 checks pass (frozen, equiv, rtl, gatesim, slack, drc, lvs and the rest); `goals` fails on nets_rerouted, 21,541 against the 109 start nets that the patch changes | runs/e04_eco1_route.rst |
+| views of 1.1 | `views/eco1/`, held by sign-off's `rebuilt` | `make eco1-handoff` |
+| release run from a clean checkout | not run | |
+
+The rows from the route on come from one integration checkout, stage by stage, and its
+sign-off run with `--record` (record e04, figures in `runs/signoff.csv`); the layout is
+in `doc/layout_eco1.png`. There, hold at FF passes by 0.127 ps only, on the luma line
+buffer path that the block's ECO stage mended, and setup by 19.4 ps on the patch's own
+path into the zone scrub.
 
 ## Views
 
@@ -98,7 +109,9 @@ describe each one.
 | models, abstract and constraints against the routed block | `check/` | no | `make handoff-check` |
 
 Sign-off's `rebuilt` check holds the committed LEF and Liberty files equal to the ones
-just built in every whole sign-off run.
+just built in every whole sign-off run. `make eco1-handoff` builds the same views from the
+ECO's database into `build/handoff_eco1/`; those of release 1.1 are committed in
+`views/eco1/`, and `signoff/itm_eco1.toml` holds them alike.
 
 ## Known limitations
 
@@ -106,6 +119,12 @@ just built in every whole sign-off run.
   frames without a curve build (design review table, row 25). Functional ECO 1 (release
   1.1, below) adds the frame-tag scrub that fixes it, and release 1.0 keeps the host rule
   of the interface specification.
+* Release 1.1 is not signed off. Its detailed route reroutes the whole block, since the
+  router's incremental route of the new and changed nets stalled at the same 201 markers
+  in every attempt (record e04), so the goal on the nets routed again (at most the 109
+  start nets that the patch changes) fails with 21,541. Its hold at FF passes by 0.127 ps
+  only. Holding the other nets as special nets in a scratch session and splicing the new
+  wiring back has not been tried.
 * The LEF abstract obstructs M1 to M8, since M8 carries the block's own supply mesh under
   the M9 pins.
 * Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
@@ -147,10 +166,9 @@ case, and the statistics unit bench on the patched RTL (`make eco1-stats-unit`).
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
 time goes to global placement.
-`.ci/run` on a fresh clone of commit d3ee08d with an empty HOME, on a quiet machine,
-passed in 17 min 17 s: the flow lane 17 min 16 s, the checks lane 14 min 57 s and the
-ECO lane 7 min 32 s. On commit 72182c4, with the ECO's detailed route running beside it
-on 12 threads, it took 23 min 51 s.
+`.ci/run` on a fresh clone of commit 684f951 with an empty HOME passed in 16 min 51 s:
+the flow lane 16 min 51 s, the checks lane 14 min 32 s and the ECO lane 8 min 23 s, the
+last with the statistics unit bench on the patched RTL.
 
 CI's placement runs the placement stage's steps up to the scan chains
 (`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
@@ -186,6 +204,8 @@ scripts. It takes about two hours. The abstract and the timing models are commit
 | `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
 | `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
 | `make eco1` | functional ECO 1 from `build/itm/6_final.odb` to its own GDS in `build/eco1/`, one target a stage (specification, Functional ECO) |
+| `make eco1-eco` | the block's own ECO stage (`flow/eco.tcl`) on the ECO's filled database, in `build/eco1/eco/` |
+| `make eco1-records RUN=...` | the ECO's layout picture (`doc/layout_eco1.png`) and the worst paths of its last sign-off run (`runs/RUN_paths.txt`) |
 | `make eco1-signoff` | sign-off of ECO 1 with the release bars (`signoff/itm_eco1.toml`), its hand-off views in `build/handoff_eco1/` and the own checks on its database; `make signoff` runs it last |
 
 The checks on the placed database (`audit`, `check-floorplan`, `early` and
