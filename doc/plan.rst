@@ -967,7 +967,7 @@ Release 1.0 is signed off. Run r13, a whole ``make signoff`` and ``make handoff`
 clean checkout of commit 7d3944f, ended with SIGNOFF PASS under the release bars (31
 checks, both modes, every corner, nothing open), and every one of the project's own
 checks in ``make signoff`` passed, the check of the timing models and the abstract
-against the routed block among them. The pending list is empty. The main figures of r13
+against the routed block among them. The pending list was empty then. The main figures of r13
 are these:
 
 ========================================  ==================================  ==============

@@ -28,7 +28,8 @@ for coverage and mutants, the figures held to runs/signoff.csv), in both modes a
 corner, and every own check of `make signoff` passed (runs/r13_release.rst). It rebuilt
 the routed database of r12 byte for byte, its GDS differing only in the dates of its
 library and structure records, and the views it built equal the committed ones.
-`signoff/pending` is empty. Open are the known limitations below. The table gives the
+At r13 `signoff/pending` was empty; its one row now is release 1.1's (below). Open are the
+known limitations below. The table gives the
 targets of the specification against the measured figure, all from r13.
 
 | target | limit | measured | check |
@@ -68,8 +69,8 @@ and the flow scripts of 1.0 stay as they are, so `make` still rebuilds 1.0, and 
 change lives in `eco/` as RTL, bench and model patches, a netlist patch and its sites.
 `make eco1` runs the ECO's stages from `build/itm/6_final.odb` into `build/eco1/`
 (specification, Functional ECO), and `signoff/itm_eco1.toml` signs it off. It is not
-released: its sign-off fails on one goal, the nets routed again, and no release run has
-been made.
+released: its sign-off fails on one goal, the nets routed again, which stands in
+`signoff/pending` with its figure after three routes, and no release run has been made.
 
 | part | state | record |
 |---|---|---|
