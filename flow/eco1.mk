@@ -108,6 +108,24 @@ $(eval $(call eco1_stamp,route,flow/eco1_route.tcl flow/route_markers.tcl flow/l
 $(ECO1_DIR)/4_route.odb: $(ECO1_STAMPS)/route
 	$(call eco1_stage,flow/eco1_route.tcl,ECO1_ROUTE_FROM=3_place ECO1_ROUTE_TO=4_route,4_route)
 
+# Trial, not yet in the chain: the route of the nets without wires with every
+# other net's wires held (flow/eco1_held_route.tcl, record e05). It writes
+# build/eco1/held/4_route.odb and leaves 4_route.odb as it is. Record e05 ran
+# it with ECO1_THREADS=3.
+ECO1_HELD := $(ECO1_DIR)/held
+ECO1_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ECO1_HELD_LEFS := $(ECO1_LEF)/asap7_tech_1x_201209.lef $(ECO1_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ECO1_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ECO1_LEF)/fakeram7_256x256.lef \
+	$(ECO1_LEF)/fakeregfile_128x64.lef $(ECO1_LEF)/fakeram_256x64.lef $(ECO1_LEF)/fakeram7_256x32.lef
+.PHONY: eco1-held-route
+eco1-held-route: $(ECO1_DIR)/3_place.odb
+	@mkdir -p $(ECO1_HELD) $(ECO1_LOGS)
+	HELD_DB=$< HELD_DEF=$(ECO1_HELD)/3_place.def $(ECO1_OPENROAD) flow/eco1_held_export.tcl \
+		2>&1 | tee $(ECO1_LOGS)/held_export.log
+	HELD_DEF=$(ECO1_HELD)/3_place.def HELD_LEFS="$(ECO1_HELD_LEFS)" HELD_OUT=$(ECO1_HELD)/4_route.odb \
+		HELD_REPORT=$(ECO1_HELD)/4_route_drc.rpt HELD_SIGNAL=M2-M7 HELD_CLOCK=M4-M7 \
+		$(ECO1_OPENROAD) flow/eco1_held_route.tcl 2>&1 | tee $(ECO1_LOGS)/held_route.log
+
 # Repair on extracted wires, and the route of what it changed
 eco1-repair: $(ECO1_DIR)/5_1_repair.odb
 $(eval $(call eco1_stamp,repair,flow/eco1_repair.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/lib.tcl constraints/itm_flow.sdc $(ECO1_DIR)/4_route.odb))

@@ -26,6 +26,10 @@ r12 clean checkout        deaa5fc   GDS, SIGNOFF PASS     +41.5      0.0        
 r13 release 1.0           7d3944f   GDS, release PASS     +41.5      0.0        +2.0       0         0       8,756.7        64,494
 e02 ECO 1, probe patch    2e66570   ECO route, markers    see e02    see e02    see e02    n/a       32, 42  n/a            64,522
 e03 ECO 1, real patch     3537196   ECO route, markers    n/a        n/a        n/a        n/a       256     n/a            64,862
+e04 ECO 1, whole route    8d1863c   GDS, sign-off FAIL    +19.4      0.0        +0.127     0         0       8,804.8        64,919
+r14 release 1.0           28845f1   GDS, release PASS     +41.5      0.0        +2.0       0         0       8,756.7        64,494
+r14 release 1.1 (ECO 1)   28845f1   GDS, release FAIL     +19.4      0.0        +0.127     0         0       8,804.8        64,919
+e05 ECO 1, held route     28845f1   ECO route, markers    n/a        n/a        n/a        0         2       n/a            64,919
 ========================  ========  ====================  =========  =========  =========  ========  ======  =============  ======
 
 The records of the runs that decided something:
@@ -54,3 +58,5 @@ The records of the runs that decided something:
    e02_eco1_stages
    e03_eco1_route
    e04_eco1_route
+   e05_eco1_held_route
+   r14_release_run

@@ -1,0 +1,140 @@
+# ECO 1 route with the start wires held: a scratch session from the DEF of the
+# placed database, in which every net that keeps its wires is made a special
+# net with its shapes as special wires, so that the router can neither move
+# nor rip them up. Only the nets without wires are routed, globally and then
+# in detail. The special wires are then taken off again, and the nets return
+# to regular nets with their own wires unchanged.
+#
+# Inputs (environment): HELD_DEF, the DEF written from the placed database;
+# HELD_LEFS, the technology, cell and macro LEFs; HELD_OUT, the database to
+# write; HELD_REPORT, the router's marker report; HELD_SIGNAL and HELD_CLOCK,
+# the routing layers.
+
+foreach lef $::env(HELD_LEFS) {
+    read_lef $lef
+}
+read_def $::env(HELD_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Nets to route and nets to hold
+set open_nets {}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        lappend held_nets $net
+    } elseif {[$net getITermCount] + [$net getBTermCount] >= 2} {
+        lappend open_nets $net
+    }
+}
+puts "eco1_held_route: [llength $open_nets] nets to route, [llength $held_nets] nets held"
+if {[llength $open_nets] == 0} {
+    error "eco1_held_route: no net to route"
+}
+
+# Each held net's shapes as special wires
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held_boxes 0
+set held_wires {}
+foreach net $held_nets {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set wire [$net getWire]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                if {[$shape getTechVia] ne "NULL"} {
+                    odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+                }
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr held_boxes
+        }
+    }
+    # The router rewrites the wires of every net that it reads, special ones
+    # too, so the held wire leaves the net until the route is done.
+    $wire detach
+    lappend held_wires $wire
+    $net setSpecial
+}
+puts "eco1_held_route: $held_boxes shapes held as special wires"
+
+# Route the open nets
+# A marker that names a held net can only be cleared by moving that net: such
+# a net is freed (its special wires and its held wire taken off) and the
+# route runs again, up to three attempts.
+set_routing_layers -signal $::env(HELD_SIGNAL) -clock $::env(HELD_CLOCK)
+set_global_routing_layer_adjustment $::env(HELD_SIGNAL) 0.25
+set freed {}
+set attempt 0
+while 1 {
+    incr attempt
+    global_route -verbose
+    detailed_route -output_drc $::env(HELD_REPORT) -droute_end_iter 64 -verbose 1
+    set handle [open $::env(HELD_REPORT)]
+    set report [read $handle]
+    close $handle
+    set markers [regexp -all -line {^violation type:} $report]
+    if {$markers == 0} {
+        puts "eco1_held_route: attempt $attempt ended with no marker"
+        break
+    }
+    file copy -force $::env(HELD_REPORT) $::env(HELD_REPORT).$attempt
+    set named {}
+    foreach {-> name} [regexp -all -inline -line {net:(\S+)} $report] {
+        set index [lsearch -exact $held_nets [$block findNet $name]]
+        if {$index >= 0 && $name ni $named} {
+            lappend named $name
+        }
+    }
+    if {$attempt >= 3 || [llength $named] == 0} {
+        error "eco1_held_route: attempt $attempt ended with $markers markers ($::env(HELD_REPORT))"
+    }
+    foreach name $named {
+        set net [$block findNet $name]
+        set index [lsearch -exact $held_nets $net]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        odb::dbWire_destroy [lindex $held_wires $index]
+        set held_nets [lreplace $held_nets $index $index]
+        set held_wires [lreplace $held_wires $index $index]
+        lappend open_nets $net
+        lappend freed $name
+    }
+    puts "eco1_held_route: attempt $attempt ended with $markers markers; held nets freed: $named"
+}
+puts "eco1_held_route: [llength $freed] held nets freed in all: $freed"
+
+# The held nets return to regular nets with their own wires
+foreach net $held_nets wire $held_wires {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        error "eco1_held_route: the router left a wire on the held net [$net getName]"
+    }
+    $wire attach $net
+}
+set unrouted 0
+foreach net $open_nets {
+    if {[$net getWire] eq "NULL"} {
+        puts "eco1_held_route: [$net getName] has no wire after the route"
+        incr unrouted
+    }
+}
+puts "eco1_held_route: $unrouted nets without wires"
+write_db $::env(HELD_OUT)

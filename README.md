@@ -70,7 +70,8 @@ change lives in `eco/` as RTL, bench and model patches, a netlist patch and its 
 `make eco1` runs the ECO's stages from `build/itm/6_final.odb` into `build/eco1/`
 (specification, Functional ECO), and `signoff/itm_eco1.toml` signs it off. It is not
 released: its sign-off fails on one goal, the nets routed again, which stands in
-`signoff/pending` with its figure after three routes, and no release run has been made.
+`signoff/pending` with its figure after three routes; the release run r14 from a clean
+checkout gave the same verdict.
 
 | part | state | record |
 |---|---|---|
@@ -79,12 +80,12 @@ released: its sign-off fails on one goal, the nets routed again, which stands in
 | sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
 | netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh` (not sign-off's `equiv`) | runs/e03_eco1_route.rst |
 | insertion and placement | 2 start cells removed, no start cell moved; the new cells in 5 um squares under 40% full | runs/e03_eco1_route.rst, runs/e04_eco1_route.rst |
-| detailed route | clean, as a route of the whole block after an incremental global route; every incremental detailed route stalled (at 201 markers in tries 4 and 5, the same ones however many nets around them were freed) | runs/e04_eco1_route.rst |
+| detailed route | clean, as a route of the whole block after an incremental global route; every incremental detailed route stalled (at 201 markers in tries 4 and 5, the same ones however many nets around them were freed); a route of the new and changed nets with every other wire held (`make eco1-held-route`, not in the chain) left 2 markers | runs/e04_eco1_route.rst, runs/e05_eco1_held_route.rst |
 | repair and the block's ECO stage | 54 site buffers and 3 repair buffers; one clock leaf given its LVT twin for hold | runs/e04_eco1_route.rst |
 | own checks on the ECO's database | cell audit, clock tree (SS insertion 272.3 ps, skew 64.9 ps), scan flush with chain 15 at 545 flops, four-state reset, hand-off check: all pass | runs/e04_eco1_route.rst |
 | sign-off of `itm_eco1` | SIGNOFF FAIL: 30 checks pass (frozen, equiv, rtl, gatesim, slack, drc, lvs and the rest); `goals` fails on nets_rerouted, 21,541 against the 109 start nets that the patch changes | runs/e04_eco1_route.rst |
 | views of 1.1 | `views/eco1/`, held by sign-off's `rebuilt` | `make eco1-handoff` |
-| release run from a clean checkout | not run | |
+| release run from a clean checkout | `make signoff` from a clean clone of 28845f1: 1.0 SIGNOFF PASS under the release bars with every own check passing; 1.1 SIGNOFF FAIL on `goals` alone (nets_rerouted 21,541), 31 checks passing and every own check on its database passing | runs/r14_release_run.rst |
 
 The rows from the route on come from one integration checkout, stage by stage, and its
 sign-off run with `--record` (record e04, figures in `runs/signoff.csv`); the layout is
@@ -124,8 +125,9 @@ ECO's database into `build/handoff_eco1/`; those of release 1.1 are committed in
   router's incremental route of the new and changed nets stalled at the same 201 markers
   in every attempt (record e04), so the goal on the nets routed again (at most the 109
   start nets that the patch changes) fails with 21,541. Its hold at FF passes by 0.127 ps
-  only. Holding the other nets as special nets in a scratch session and splicing the new
-  wiring back has not been tried.
+  only. A route of the new and changed nets with every other net's wires held as special
+  wires in a scratch session (record e05) left 2 markers, and its retry stopped on the
+  router's DRT-0053; it is not in the chain.
 * The LEF abstract obstructs M1 to M8, since M8 carries the block's own supply mesh under
   the M9 pins.
 * Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
