@@ -31,6 +31,7 @@
     "rtl/itm_sram_256x64.sv",
     "rtl/itm_status_cdc.sv",
     "rtl/itm_sync.sv",
+    "rtl/itm_tag_scrub.sv",
     "rtl/itm_video_in.sv",
     "rtl/itm_video_timing.sv",
     "rtl/itm_zone_stats.sv"
@@ -79,7 +80,10 @@
       "+test=ring",
       "+test=stats",
       "+test=linked",
-      "+test=workload"
+      "+test=workload",
+      "+test=long_pause",
+      "+test=scrub",
+      "+test=last_mean"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,15 @@ ACCESS_CLOCKS = 120
 STATUS_CLOCKS = 200
 STATS_CLOCKS = 400
 BUILD_CLOCKS = 1000
-ABANDON_CLOCKS = 300
+
+# Abandon points of a build, in clocks from the frame's end at the line timer (T after its
+# last vi_sol) to the next accepted vi_sof at the pins. A vi_sof at TEST_END_OFFSET reaches
+# the generator in the last clock of the scene-cut test. The mean's division ends about 40
+# clocks after the test, so the model refuses a vi_sof in MEAN_DOUBT, and phase 2 never
+# starts before the 276 clocks of phase 1 have passed.
+TEST_END_OFFSET = 286
+MEAN_DOUBT = (TEST_END_OFFSET + 20, TEST_END_OFFSET + 60)
+REWRITE_OFFSET = TEST_END_OFFSET + 276
 
 CONFIG_ONLY_PIXELS = ("saturation", "highlight_strength", "highlight_knee", "epsilon")
 STATUS_ADDRESSES = (ring.ADDR_STATUS, ring.ADDR_FRAME_COUNT, ring.ADDR_SCENE_CUTS,
@@ -318,9 +326,12 @@ class Mapper:
                 alternative = None
 
         # The frame's own status changes, from its count at the line timer's end to its build,
-        # which in linked mode waits for LINK_GO
+        # which in linked mode waits for LINK_GO, or to the next frame that cuts it short
+        frame.config = config
         if frame.input_done is not None:
-            if config["linked"]:
+            if self.abandon_point(frame):
+                end = frame.next_start
+            elif config["linked"]:
                 end = frame.input_done + STATS_CLOCKS
             else:
                 last = frame.output_done if frame.output_done is not None else frame.input_done
@@ -328,7 +339,6 @@ class Mapper:
             self.status_busy.append((frame.input_done, end + STATUS_CLOCKS))
 
         curve = self.state.curve_words()
-        frame.config = config
         frame.luma = frame_luma(frame.rgb)
         frame.output = frame_output(frame.rgb, frame.luma, curve, config)
         if alternative is not None:
@@ -336,7 +346,7 @@ class Mapper:
 
     def frame_ready(self, frame):
         """Statistics drained: in linked mode the generator waits for the host."""
-        if not frame.config["linked"]:
+        if not frame.config["linked"] or self.cut_short(frame):
             return
         settings = stats_config(frame.config)
         own_cut, _ = stats.scene_cut(stats.zone_stats(frame.luma.tolist(), settings), self.state.zones, settings)
@@ -345,21 +355,38 @@ class Mapper:
         self.waiting = frame
         self.set_status(frame.last_input, self.time, hist_ready=1, own_cut=own_cut)
 
+    def cut_short(self, frame):
+        """The next frame started before the statistics were drained."""
+        return frame.next_start is not None and frame.next_start <= frame.input_done + STATS_CLOCKS
+
+    def abandon_point(self, frame):
+        """Where the next vi_sof cuts the frame's build short, 0 if it comes after the build."""
+        if frame.next_start is None or frame.next_start - frame.last_input - 1 >= max(MIN_BLANK_CLOCKS, 2 * frame.period):
+            return 0
+        offset = frame.next_start - frame.input_done
+        if offset < TEST_END_OFFSET:
+            return stats.ABANDON_BEFORE_TEST
+        if offset < MEAN_DOUBT[0]:
+            return stats.ABANDON_AFTER_TEST
+        if offset < MEAN_DOUBT[1]:
+            raise UnsafeStimulus(f"frame at {frame.next_start} may come before or after the mean of the frame at "
+                                 f"{frame.start} is divided")
+        if offset < REWRITE_OFFSET or frame.config["linked"]:
+            return stats.ABANDON_AFTER_MEAN
+        raise UnsafeStimulus(f"blanking after the frame at {frame.start} is short, but not short enough to be "
+                             "sure that the rewrite has not started")
+
     def build(self, frame):
-        if frame.config["linked"]:
+        linked = frame.config["linked"]
+        if linked and not self.cut_short(frame):
             return
-        minimum = max(MIN_BLANK_CLOCKS, 2 * frame.period)
-        abandon = False
-        if frame.next_start is not None:
-            blank = frame.next_start - frame.last_input - 1
-            if blank < ABANDON_CLOCKS:
-                abandon = True
-            elif blank < minimum:
-                raise UnsafeStimulus(f"blanking of {blank} clocks after the frame at {frame.start} is short, "
-                                     "but not short enough to be sure that the build was not started")
+        abandon = self.abandon_point(frame)
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state, abandon=abandon)
         end = frame.next_start if abandon else self.time + BUILD_CLOCKS
-        self.set_status(frame.input_done, end, short_blank=self.state.short_blank, **self.status_of_state())
+        if linked:
+            self.set_status(frame.input_done, end, hist_ready=0, link_late=self.state.link_late, **self.status_of_state())
+        else:
+            self.set_status(frame.input_done, end, short_blank=self.state.short_blank, **self.status_of_state())
 
     def link_go(self, cut):
         frame = self.waiting
@@ -372,8 +399,9 @@ class Mapper:
     def finish_linked(self, cut, end):
         frame = self.waiting
         self.waiting = None
+        abandon = self.abandon_point(frame) if cut is None else 0
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state,
-                                        partner=frame.partner, link_cut=cut)
+                                        partner=frame.partner, link_cut=cut, abandon=abandon)
         self.set_status(self.time, end, hist_ready=0, link_late=self.state.link_late, **self.status_of_state())
 
 

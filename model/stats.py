@@ -9,6 +9,11 @@ ZONES = ZONE_COLUMNS * ZONE_ROWS
 CURVE_WORDS = 256
 UNIT_GAIN = 1024
 
+# Where the next vi_sof cuts a build short, before phase 2 (True counts as the first)
+ABANDON_BEFORE_TEST = 1
+ABANDON_AFTER_TEST = 2
+ABANDON_AFTER_MEAN = 3
+
 COUNT_BITS = 24
 ZONE_SUM_MAX = (1 << 44) - 1
 MEAN_SUM_MAX = (1 << 36) - 1
@@ -29,7 +34,13 @@ class Config:
 
 @dataclass
 class State:
-    """What the block keeps from one frame to the next."""
+    """What the block keeps from one frame to the next.
+
+    No frame tags are kept. The counts and zone sums of every frame start from zero, and
+    the last frame's zones are those of the last accepted frame. The RTL gives the same
+    after a pause of any length without a phase 1, since its frame-tag scrub keeps a word
+    written 256 or more frames earlier from counting as current or as the last frame's.
+    """
     values: list = field(default_factory=lambda: [UNIT_GAIN] * CURVE_WORDS)
     slopes: list = field(default_factory=lambda: [0] * CURVE_WORDS)
     top: int = UNIT_GAIN
@@ -133,14 +144,16 @@ def build_curve(gains_filtered):
     return values, slopes
 
 
-def run_frame(frame, cfg, state, partner=None, link_cut=None, abandon=False):
+def run_frame(frame, cfg, state, partner=None, link_cut=None, abandon=0):
     """One frame through the statistics and the generator.
 
     partner: the other mapper's bin counts in linked mode, link_cut the combined
     scene-cut bit written with LINK_GO (None: LINK_GO never came).
-    abandon: the next vi_sof arrived before phase 2 started, so the curve is
-    kept.  Status from the scene-cut test is then not updated either, since the
-    tests only abandon with blanking far shorter than that test.
+    abandon: where the next vi_sof cut the build short, so that the curve is kept. Before
+    the end of the scene-cut test nothing of the frame is reported. After it OWN_CUT,
+    LAST_MAX and, outside linked mode, SCENE_CUT and SCENE_CUTS are, and LAST_MEAN only
+    once its division has finished. A linked frame without LINK_GO counts as abandoned
+    after the mean unless told otherwise.
     """
     new = replace(state, values=list(state.values), slopes=list(state.slopes))
     now = zone_stats(frame, cfg)
@@ -148,14 +161,19 @@ def run_frame(frame, cfg, state, partner=None, link_cut=None, abandon=False):
     pixels = sum(counts)
     new.frame_count = (state.frame_count + 1) & 0xFFFF
     new.zones = now
-    linked_late = cfg.linked and link_cut is None
-    if abandon or linked_late:
+    if cfg.linked and link_cut is None and not abandon:
+        abandon = ABANDON_AFTER_MEAN
+    if abandon:
         new.short_blank = 0 if cfg.linked else 1
         new.link_late = 1 if cfg.linked else 0
-        if linked_late and not abandon:
+        if abandon >= ABANDON_AFTER_TEST:
             own_cut, _ = scene_cut(now, state.zones, cfg)
             new.own_cut = own_cut
             new.last_max = max(m for _, m in now)
+            if not cfg.linked:
+                new.scene_cut = own_cut
+                new.scene_cuts = (state.scene_cuts + own_cut) & 0xFFFF
+        if abandon >= ABANDON_AFTER_MEAN:
             new.last_mean = frame_mean(now, pixels)
         return new, counts
     own_cut, _ = scene_cut(now, state.zones, cfg)

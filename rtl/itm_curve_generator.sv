@@ -631,7 +631,8 @@ module itm_curve_generator
             state <= build_linked ? LINK_WAIT : WAIT;
             own_cut <= changed_zones >= cfg.cut_count_threshold;
             last_max <= frame_max;
-            mean_pending <= 1'b1;
+            // A vi_sof in this clock abandons the build, and the mean with it
+            mean_pending <= ~abandon;
             if (!build_linked) begin
               build_cut <= changed_zones >= cfg.cut_count_threshold;
               scene_cut <= changed_zones >= cfg.cut_count_threshold;

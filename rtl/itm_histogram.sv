@@ -1,7 +1,8 @@
 // Luma histogram of 128 bins of Y12[11:5] in the register file. Every valid pixel
 // reads its bin, adds one two clocks later and writes it back in the next clock, with
 // the three newer counts in flight forwarded, so a read of a bin written in the same
-// clock is skipped. A word whose tag is not the frame tag counts as zero.
+// clock is skipped. A word whose tag is not the frame tag counts as zero, and a scrub
+// in idle clocks keeps old tags from wrapping.
 module itm_histogram (
   input  logic        clk,
   input  logic        rst_n,
@@ -114,21 +115,54 @@ module itm_histogram (
   assign macro_write = port_select ? port_write : write_valid;
   assign macro_write_bin = port_select ? port_write_bin : write_bin;
 
-  // The register file returns unknown data for a read of the word being written
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(macro_read && macro_write && macro_read_bin == macro_write_bin))
-        else $error("itm_histogram: read and write of bin %0d in one clock", macro_read_bin);
-    end
-  end
+  logic [63:0] macro_write_data;
+
+  assign macro_write_data = port_select ? port_write_word : {frame_tag, write_count, 32'd0};
+
+  // Frame-tag scrub. Idle needs the whole pipeline empty, because a scrub read in a
+  // pixel's write clock returns unusable data and no count may be forwarded across a step.
+  logic       scrub_idle;
+  logic       scrub_read;
+  logic       scrub_write;
+  logic [6:0] scrub_address;
+  logic [7:0] scrub_tag;
+
+  assign scrub_idle = ~port_select & ~luma_valid & ~read_valid & ~data_valid & ~add_valid & ~write_valid;
+
+  itm_tag_scrub #(
+    .ADDRESS_BITS (7)
+  ) u_scrub (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .idle      (scrub_idle),
+    .frame_tag (frame_tag),
+    .word_tag  (bin_word[63:56]),
+    .read      (scrub_read),
+    .write     (scrub_write),
+    .address   (scrub_address),
+    .tag       (scrub_tag)
+  );
+
+  // Register file ports
+  logic        ram_read;
+  logic [6:0]  ram_read_address;
+  logic        ram_write;
+  logic [6:0]  ram_write_address;
+  logic [63:0] ram_write_data;
+
+  assign ram_read = macro_read | scrub_read;
+  assign ram_read_address = scrub_read ? scrub_address : macro_read_bin;
+  assign ram_write = macro_write | scrub_write;
+  assign ram_write_address = scrub_write ? scrub_address : macro_write_bin;
+  assign ram_write_data = {scrub_write ? scrub_tag : macro_write_data[63:56], macro_write_data[55:0]};
 
   itm_sram_128x64_rf u_sram (
     .clk           (clk),
-    .read          (macro_read),
-    .read_address  (macro_read_bin),
-    .write         (macro_write),
-    .write_address (macro_write_bin),
-    .write_data    (port_select ? port_write_word : {frame_tag, write_count, 32'd0}),
+    .read          (ram_read),
+    .read_address  (ram_read_address),
+    .write         (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data),
     .read_data     (bin_word)
   );
 

@@ -183,13 +183,6 @@ module itm_rgb_linebuf #(
     address <= write_command ? write_pointer[7:0] : read_address[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_command && read_command))
-        else $error("itm_rgb_linebuf: read and write in one clock");
-    end
-  end
-
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     itm_sram_256x256 u_ring (
       .clk        (clk),

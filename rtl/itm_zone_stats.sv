@@ -2,7 +2,8 @@
 // Each line is cut into runs at the zone borders, and every finished run is added
 // to its zone word by one read-modify-write of the zone RAM, whose top address
 // bit is the frame parity. A zone word whose tag differs from the frame tag
-// counts as zero. The curve generator owns the RAM in blanking.
+// counts as zero. The curve generator owns the RAM in blanking, and a scrub in idle
+// clocks keeps old tags from wrapping.
 module itm_zone_stats (
   input  logic        clk,
   input  logic        rst_n,
@@ -188,12 +189,59 @@ module itm_zone_stats (
 
   assign add_total = {1'b0, add_stored_sum} + {21'd0, add_sum};
 
+  logic        macro_enable;
+  logic        macro_write;
+  logic [7:0]  macro_address;
+  logic [63:0] macro_write_data;
+
+  assign macro_enable = port_select ? port_enable : issue | write_valid;
+  assign macro_write = port_select ? port_write : write_valid;
+  assign macro_address = port_select ? port_address : issue ? {frame_tag[0], job_zone} : write_address;
+  assign macro_write_data = port_select ? port_write_word : write_word;
+
+  // Frame-tag scrub. Idle also needs no pixel in the clock before, since that pixel can
+  // still end a run whose job issues in the next clock.
+  logic       scrub_idle;
+  logic       scrub_read;
+  logic       scrub_write;
+  logic       scrub_access;
+  logic [7:0] scrub_address;
+  logic [7:0] scrub_tag;
+
+  assign scrub_idle = ~port_select & ~luma_valid & ~previous_valid & ~job_pending & ~read_valid & ~merge_valid & ~add_valid & ~write_valid;
+  assign scrub_access = scrub_read | scrub_write;
+
+  itm_tag_scrub #(
+    .ADDRESS_BITS (8)
+  ) u_scrub (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .idle      (scrub_idle),
+    .frame_tag (frame_tag),
+    .word_tag  (zone_word[63:56]),
+    .read      (scrub_read),
+    .write     (scrub_write),
+    .address   (scrub_address),
+    .tag       (scrub_tag)
+  );
+
+  // Zone RAM port
+  logic        ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_address;
+  logic [63:0] ram_write_data;
+
+  assign ram_enable = macro_enable | scrub_access;
+  assign ram_write = macro_write | scrub_write;
+  assign ram_address = scrub_access ? scrub_address : macro_address;
+  assign ram_write_data = {scrub_write ? scrub_tag : macro_write_data[63:56], macro_write_data[55:0]};
+
   itm_sram_256x64 u_sram (
     .clk        (clk),
-    .enable     (port_select ? port_enable : issue | write_valid),
-    .write      (port_select ? port_write : write_valid),
-    .address    (port_select ? port_address : issue ? {frame_tag[0], job_zone} : write_address),
-    .write_data (port_select ? port_write_word : write_word),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
     .read_data  (zone_word)
   );
 

@@ -5,7 +5,7 @@ BUILD := $(ROOT)/build/unit/stats
 TESTS := streaks zones scene_cut filter linked blanking big_frame
 
 RTL := $(addprefix $(ROOT)/rtl/, itm_pkg.sv itm_sram_128x64_rf.sv itm_sram_256x64.sv \
-  itm_sram_256x32.sv itm_histogram.sv itm_zone_stats.sv itm_curve_generator.sv itm_curve_ram.sv)
+  itm_sram_256x32.sv itm_tag_scrub.sv itm_histogram.sv itm_zone_stats.sv itm_curve_generator.sv itm_curve_ram.sv)
 MODELS := $(addprefix $(ROOT)/tb/models/, fakeregfile_128x64.v fakeram_256x64.v fakeram7_256x32.v)
 
 .PHONY: all clean
