@@ -45,7 +45,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 FORCE:
 
-.PHONY: global ci-flow ci-checks ci-function ci-eco1 ci-eco1-function bench-fails route-markers-fails records records-fails grt signoff signoff-run signoff-record audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
+.PHONY: global ci-flow ci-checks ci-function ci-bench bench-fails route-markers-fails records records-fails grt signoff signoff-run signoff-record audit-final model-check unit FORCE libs synth floorplan pdn place cts route eco final gds clock-check clock-check-fails audit audit-fails check-floorplan check-floorplan-fails early layout-image ci
 .DELETE_ON_ERROR:
 
 # Libraries
@@ -248,12 +248,12 @@ early: $(PLACED)
 
 # Continuous integration
 # Three lanes run side by side on at most four threads each: the flow up to
-# global placement, the sign-off function groups of release 1.0 followed by
-# the quick checks, and those of ECO 1 on its patched copy with the ECO's bench
-# checks. The checks on the flow's database come last, on up to nine threads,
-# when the other lanes have normally ended. Each lane's output is printed in
-# one piece when it ends, and make ci fails when any lane failed. The ECO's
-# flow is not in CI, because it starts from release 1.0's routed database.
+# global placement, the sign-off function groups followed by the quick
+# checks, and the bench with its bound assertions and the case files. The
+# checks on the flow's database come last, on up to nine threads, when the
+# other lanes have normally ended. Each lane's output is printed in one piece
+# when it ends, and make ci fails when any lane failed. ECO 1's flow is not
+# in CI (README, functional ECO 1).
 CI_THREADS := 4
 CI_LOGS := build/ci
 CI_PLACED := PLACED=$(GLOBAL) SCAN_NETLIST=$(GLOBAL_DIR)/3_global.v SCAN_CHAINS=$(GLOBAL_DIR)/reports/scan_chains.txt
@@ -261,7 +261,7 @@ CI_PLACED := PLACED=$(GLOBAL) SCAN_NETLIST=$(GLOBAL_DIR)/3_global.v SCAN_CHAINS=
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@declare -A lanes; failed=""; \
-	for lane in ci-flow ci-checks ci-eco1; do \
+	for lane in ci-flow ci-checks ci-bench; do \
 		$(MAKE) --no-print-directory --keep-going $$lane > $(CI_LOGS)/$$lane.log 2>&1 & lanes[$$!]=$$lane; \
 	done; \
 	while [ $${#lanes[@]} -gt 0 ]; do \
@@ -287,10 +287,7 @@ ci-checks: ci-function model-check unit bench-fails route-markers-fails check-fl
 ci-function:
 	signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
 
-ci-eco1: ci-eco1-function eco1-cases-check eco1-bench-checks eco1-bench-checks-fails eco1-stats-unit
-
-ci-eco1-function: eco1-source
-	signoff run signoff/itm_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_eco1_function
+ci-bench: cases-check bench-checks bench-checks-fails
 
 model-check:
 	python3 model/gen_tables.py --check
@@ -316,10 +313,10 @@ unit:
 
 # Sign-off
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks, for release 1.0 and then for ECO 1 (flow/eco1.mk).
+# project's own checks.
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
-SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check handoff-check handoff-check-fails eco1-signoff
+SIGNOFF_STEPS := signoff-run audit-final clock-check check-floorplan scan-flush reset-x reset-x-gates model-check handoff-check handoff-check-fails
 
 signoff: $(GDS) $(LIBS) handoff
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -376,5 +373,3 @@ RESET_X_NETLIST ?= $(BUILD_DIR)/6_final.v
 include tests/verify.mk
 include tests/scan.mk
 include tests/equiv.mk
-include flow/eco1.mk
-include tests/eco1_bench.mk

@@ -170,6 +170,18 @@ name = "histogram_no_forwarding"
 patch = "tests/faults/histogram_no_forwarding.patch"
 fails = "bench:run/test=stats"
 
+# Frame-tag scrub
+[[fault]]
+name = "scrub_off"
+patch = "tests/faults/scrub_off.patch"
+fails = "bench:run/test=long_pause"
+
+# LAST_MEAN on the scene-cut test's last clock
+[[fault]]
+name = "last_mean_pending"
+patch = "tests/faults/last_mean_pending.patch"
+fails = "bench:run/test=last_mean"
+
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/itm.lef"

@@ -17,10 +17,10 @@ eco1-cases-check: eco1-source
 # Every run with the histogram's and the RGB line buffer's assertions bound in and the
 # scrub's counts printed, from zeros, and then from the 24 random starts of record a01
 eco1-bench-checks: eco1-source
-	bash tests/eco1_bench_checks.sh $(ECO1_SOURCE)
+	bash tests/bench_checks.sh $(ECO1_SOURCE)
 
 eco1-bench-seeds: eco1-source
-	bash tests/eco1_bench_checks.sh $(ECO1_SOURCE) 24
+	bash tests/bench_checks.sh $(ECO1_SOURCE) 24
 
 # The histogram's assertion must fire on a copy without same-bin forwarding
 eco1-bench-checks-fails: eco1-source
@@ -28,7 +28,7 @@ eco1-bench-checks-fails: eco1-source
 	cp -r $(ECO1_SOURCE)/. $(ECO1_NO_FORWARDING)/
 	patch -p1 -d $(ECO1_NO_FORWARDING) --batch < tests/faults/histogram_no_forwarding.patch
 	sed 's#$(ECO1_SOURCE)/#$(ECO1_NO_FORWARDING)/#g' $(ECO1_SOURCE)/design.json > $(ECO1_NO_FORWARDING)/design.json
-	! bash tests/eco1_bench_checks.sh $(ECO1_NO_FORWARDING) > $(ECO1_NO_FORWARDING)/checks.log
+	! bash tests/bench_checks.sh $(ECO1_NO_FORWARDING) > $(ECO1_NO_FORWARDING)/checks.log
 	grep "^FAIL" $(ECO1_NO_FORWARDING)/checks.log
 	grep -q "Assertion failed in itm_tb.dut.u_histogram.u_check" $(ECO1_NO_FORWARDING)/checks.log
 

@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
-# The ECO copy's bench with the bound assertions and the scrub monitor, every run from zeros or from random starts
+# The bench with the bound assertions and the scrub monitor, every run from zeros or from random starts,
+# on the sources or on a patched copy of them
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-source=${1:-build/eco1/source}
+source=${1:-.}
 seeds=${2:-0}
-build=build/eco1/checks_$(basename "$source")
+name=$(basename "$(realpath "$source")")
+[ "$source" = . ] && name=sources
+build=build/bench_checks/$name
 mkdir -p "$build"
 
-# Sources and runs from the copy's design.json, whose paths start at the project root.
+# Sources and runs from the design.json of the sources or the copy, whose paths start at the project root.
 # The bound files are not in it, because sign-off's bench may not reach inside the design.
 python3 - "$source" > "$build/bench.env" <<'EOF'
 import glob
@@ -65,5 +68,5 @@ fi
 cat "$build/summary.txt"
 passed=$(grep -c "^pass" "$build/summary.txt" || true)
 failed=$(grep -c "^FAIL" "$build/summary.txt" || true)
-echo "eco1 bench checks: $passed passed, $failed failed"
+echo "bench checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
