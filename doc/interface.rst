@@ -117,12 +117,13 @@ below) and its whole frame is dropped.
 Blanking below the minimum
 --------------------------
 
-A ``vi_sof`` sampled less than T + 65 clocks after the last valid pixel of the frame
-before (that is, less than T + W + 64 after its last ``vi_sol``) comes while the block
-still emits that frame's last line or within 64 clocks after it. It is ignored, and the
-whole frame it starts is dropped with no output. The 64 clocks keep the new frame's
-configuration, which is applied at its ``vi_sof``, away from the last output pixels of
-the frame before, which are still in the pipeline.
+A ``vi_sof`` sampled less than T + 65 clocks after the last valid pixel of the last
+accepted frame (that is, less than T + W + 64 after its last ``vi_sol``) comes while the
+block still emits that frame's last line or within 64 clocks after it. It is ignored, and
+the whole frame it starts is dropped with no output. A dropped frame does not count as a
+frame before, so the next ``vi_sof`` is again measured from the last accepted frame. The
+64 clocks keep the new frame's configuration, which is applied at its ``vi_sof``, away
+from the last output pixels of the frame before, which are still in the pipeline.
 
 A ``vi_sof`` that comes in the middle of a frame is ignored in the same way, with its
 whole frame. The frame in progress ends as if the line before that ``vi_sof`` had been its
@@ -130,30 +131,36 @@ last, and its last output line is timed from that line's ``vi_sol`` (T later, or
 clocks if it was line 0).
 
 From T + 65 clocks up to the minimum, the frame is accepted and its pixels and timing are
-correct, but the curve built from the frame before may not be ready in time. In both
-of the following cases STATUS.SHORT_BLANK is set, or STATUS.LINK_LATE in linked mode.
+correct, but the curve built from the frame before may not be ready in time. The outcome
+depends on the edge at which the rewrite of the curve RAM (phase 2) starts. That is
+T + 564 clocks after the edge that samples the frame's last ``vi_sol``, or 274 clocks
+after the edge at which its last output pixel appears if that is later. In linked mode
+phase 2 can also be held back by a late LINK_GO (see Linked mode). In both of the
+following cases STATUS.SHORT_BLANK is set, or STATUS.LINK_LATE in linked mode.
 
-If the ``vi_sof`` is sampled before the rewrite of the curve RAM (phase 2) has started,
-the build is abandoned and the curve in use is kept for the next frame. The frame before
-is still counted in FRAME_COUNT. Its OWN_CUT, LAST_MAX and, outside linked mode,
-SCENE_CUT and SCENE_CUTS are reported if the scene-cut test had finished before that
-``vi_sof``, and LAST_MEAN if its division had also finished, about 40 clocks later.
-Registers not reported keep their earlier values. Counted from the last ``vi_sol`` of the
-frame, a ``vi_sof`` sampled before T + 286 clocks reports nothing of the frame, one from
-T + 286 to T + 323 reports all but LAST_MEAN, and one from T + 324 on reports LAST_MEAN
-too. A ``vi_sof`` at T + 286 reaches the generator in the last clock of the scene-cut
-test, which counts as coming after the test and before the division. Release 1.0 reports
-LAST_MEAN in that one case too, about 40 clocks after the ``vi_sof``, which release 1.1
-corrects. Since a ``vi_sof`` is accepted only from T + W + 64, these edges can be met
-only with W up to 208 (T counts as 3,889 for a one-line frame).
+If the ``vi_sof`` is sampled before phase 2 starts, the build is abandoned and the curve
+in use is kept for the next frame. The frame before is still counted in FRAME_COUNT. Its
+OWN_CUT, LAST_MAX and, outside linked mode, SCENE_CUT and SCENE_CUTS are reported if the
+scene-cut test had finished before that ``vi_sof``, and LAST_MEAN if its division had also
+finished, about 40 clocks later. Registers not reported keep their earlier values. Counted
+from the last ``vi_sol`` of the frame, a ``vi_sof`` sampled before T + 286 clocks reports
+nothing of the frame, one from T + 286 to T + 323 reports all but LAST_MEAN, and one from
+T + 324 on reports LAST_MEAN too. A ``vi_sof`` at T + 286 reaches the generator in the
+last clock of the scene-cut test, which counts as coming after the test and before the
+division. Release 1.0 reports LAST_MEAN in that one case too, about 40 clocks after the
+``vi_sof``, which release 1.1 corrects. Since a ``vi_sof`` is accepted only from
+T + W + 64, these edges can be met only with W up to 208 (T counts as 3,889 for a
+one-line frame).
 
-If the ``vi_sof`` comes after the rewrite has started, the rewrite runs to its end, with
-output reads having priority. The first output pixels of the new frame can read a mix of
-old and new curve words only if they come before the rewrite ends (the order is free).
-The rewrite reads the zone RAM, so zone updates of the new frame are dropped until it
-ends. That frame's zone sums, maxima, mean and scene-cut decision, and the scene-cut
-decision of the frame after it, are then undefined. With the minimum blanking none of
-these cases occurs.
+If the ``vi_sof`` is sampled at the edge at which phase 2 starts or later, the rewrite
+runs to its end, with output reads having priority. It lasts 259 clocks, plus one for each
+clock in which an output read takes the curve RAM, so a ``vi_sof`` sampled 259 clocks or
+more after phase 2 has started finds the curve complete. The first output pixels of the
+new frame can read a mix of old and new curve words only if they come before the rewrite
+ends (the order is free). The rewrite reads the zone RAM, so zone updates of the new frame
+are dropped until it ends. That frame's zone sums, maxima, mean and scene-cut decision,
+and the scene-cut decision of the frame after it, are then undefined. With the minimum
+blanking none of these cases occurs.
 
 The block does not check the other rules. A frame that breaks one (a line shorter or
 longer than the first, a ``vi_sol`` early or late, less than 16 clocks of horizontal
@@ -213,15 +220,18 @@ Target. A block whose input byte 0 has a hop count of 0 is the frame's target. I
 of two mappers, hop count 0 addresses the first and hop count 1 the second. Since the
 count is consumed by position, both mappers are the same layout with no strap pins.
 
-Write. The target writes the value of bytes 2 and 3 into the register of byte 1 when
-byte 3 arrives. A write to a read-only or unused address is ignored.
+Write. The target writes the value of bytes 2 and 3 into the register of byte 1, and the
+write takes effect two ring clocks after the edge that samples byte 3 at
+``ring_in_data``. A write to a read-only or unused address is ignored.
 
-Read. The target captures the whole 16-bit register when byte 1 arrives, and sends it in
-bytes 2 and 3 in place of whatever the host put there. Reads have no side effects.
+Read. The target captures the whole 16-bit register two ring clocks after the edge that
+samples byte 1 at ``ring_in_data``, and sends it in bytes 2 and 3 in place of whatever
+the host put there. Reads have no side effects.
 
 Partial frames. A byte with ``ring_in_start`` at 1 always begins a new frame, so a frame
-cut short by a new start is abandoned. Its bytes already forwarded stay as they were, and
-no access takes place for it (a write needs its byte 3). Bytes after the fourth of a
+cut short by a new start is abandoned. Its bytes already forwarded stay as they left the
+block, so byte 2 of a read at its target carries the register's high byte. No access takes
+place for an abandoned frame (a write needs its byte 3). Bytes after the fourth of a
 frame, and bytes that arrive after a ring reset before any start, are forwarded unchanged
 and cause no access.
 
@@ -307,14 +317,15 @@ on the pixel side:
 * the pixel side's pending copy and its active copy, which the pixel path uses.
 
 A write to a configuration register always lands in its shadow, whatever else is in
-progress. A write to COMMIT, when no transfer is open, copies all shadows into the
-staging copy, marks the staging copy valid, sets COMMIT_PENDING and opens a transfer. The
-pixel side copies the staging copy into its pending copy and makes the pending copy the
-active one at the next accepted ``vi_sof``. COMMIT_PENDING clears once the set has been
-applied and the handshake has returned to idle. A COMMIT while a transfer is open sets
-COMMIT_OVERRUN and is otherwise ignored, so the shadows stay as they are and go with the
-next COMMIT. A host therefore reads COMMIT_PENDING as 0 before it writes COMMIT, and at
-most one commit takes effect per frame.
+progress. A write to COMMIT, when no transfer is open, copies all shadows into the staging
+copy, marks the staging copy valid, sets COMMIT_PENDING and opens a transfer. The pixel
+side copies the staging copy into its pending copy and makes the pending copy the active
+one at the next accepted ``vi_sof``. COMMIT_PENDING clears once the set has been applied
+and the handshake has returned to idle, at most 8 ring clocks after the edge that samples
+that ``vi_sof``. A COMMIT while a transfer is open sets COMMIT_OVERRUN and is otherwise
+ignored, so the shadows stay as they are and go with the next COMMIT. A host therefore
+reads COMMIT_PENDING as 0 before it writes COMMIT, and at most one commit takes effect per
+frame.
 
 The active set changes only at an accepted ``vi_sof``, and always as a whole. It applies
 to everything done for the frame that the ``vi_sof`` starts, that is its statistics and
@@ -381,8 +392,9 @@ The host's sequence for each frame is:
 
 1. In each mapper, read FRAME_COUNT and then STATUS, until FRAME_COUNT differs from the
    value read here for the last exchange and STATUS.HIST_READY is 1. HIST_READY is set
-   about 290 pixel clocks after the line timer has ended the frame, so at most T + 300
-   clocks after the last ``vi_sol``.
+   289 pixel clocks after the line timer has ended the frame, that is T + 289 clocks
+   after the edge that samples its last ``vi_sol``, unless the rewrite of the curve
+   before is still running then.
 2. Read OWN_CUT of both mappers.
 3. For every bin b from 0 to 127, in each mapper, write b to HIST_INDEX and, once
    STATUS.ACCESS_BUSY is 0, read HIST_OWN_HI and HIST_OWN_LO. Then write the other
@@ -396,8 +408,8 @@ fetches would return 0 and its partner stores would be dropped, and if it ran on
 next frame's wait, the two mappers would build from different counts and their curves
 would differ at the seam. For example, with LINK_GO sent to both mappers in ring clocks 0
 to 7, a STATUS read captured 6 ring clocks later can still show HIST_READY at 1.
-FRAME_COUNT moves when the line timer ends the next frame, about 290 pixel clocks before
-that frame's HIST_READY is set, and every status transfer carries both. A STATUS read made
+FRAME_COUNT moves when the line timer ends the next frame, well before that frame's
+HIST_READY is set, and every status transfer carries both. A STATUS read made
 after a FRAME_COUNT read that has moved therefore never returns the stale HIST_READY,
 while the reverse order can.
 
@@ -411,24 +423,29 @@ is 1. At other times a fetch returns 0 (HIST_OWN_HI and HIST_OWN_LO read 0), and
 partner store and LINK_GO are dropped.
 
 LINK_GO clears HIST_READY and starts the build, whose phase 1 sums the own and the partner
-count of each bin. The deadline is that byte 3 of LINK_GO is sampled at ``ring_in_data``
-at least 1,000 pixel clocks (about 0.95 us) before the next ``vi_sof`` is sampled. The
-curve is then complete before the next frame's first output pixel. If the next
-``vi_sof`` comes while the block still waits, or before the curve rewrite has started,
-the build is abandoned, HIST_READY clears, the curve is kept and STATUS.LINK_LATE is
-set. One that comes during the rewrite lets it finish and sets STATUS.LINK_LATE too.
+count of each bin. The deadline has two parts. Byte 3 of LINK_GO must be sampled at
+``ring_in_data`` at least 1,000 pixel clocks (about 0.95 us) before the next ``vi_sof`` is
+sampled, and that ``vi_sof`` must also come at least T + D + 533 clocks after the frame's
+last valid pixel, because phase 1 waits for the frame's last output pixel as outside
+linked mode. The curve is then complete before the next ``vi_sof``. Once the output has
+left, a ``vi_sof`` finds the curve complete if it is sampled at least two ring clocks plus
+738 pixel clocks after byte 3 of LINK_GO. If the next ``vi_sof`` comes while the block
+still waits, or before the curve rewrite has started, the build is abandoned, HIST_READY
+clears, the curve is kept and STATUS.LINK_LATE is set. One that comes during the rewrite
+lets it finish and sets STATUS.LINK_LATE too.
 
 The exchange takes ten ring frames per bin for the two mappers (two index writes, four
 reads and four partner writes). Because a fetch completes only 10 ring clocks after its
-byte 3, the index writes, reads and partner writes of one bin cannot be packed closer
-than 44 ring clocks, so the 128 bins take at least 5,632 ring clocks. HIST_READY takes
-up to 16 more ring clocks to become visible, which makes 5,648 ring clocks (56.5 us,
-about 59,300 pixel clocks). The minimum vertical blanking in linked mode, counted from
-the last valid pixel, is therefore T - W + 300 clocks to HIST_READY, plus the host's
-exchange time, plus the 1,000-clock deadline. For W = 3,840 and T = 3,889 and a ring of
-two mappers, that is about 61,000 pixel clocks (16 lines) with a host that keeps the
-ring busy. Other blocks in the ring add their forwarding delay to every read, so the
-minimum grows with them.
+byte 3, the index writes, reads and partner writes of one bin cannot be packed closer than
+44 ring clocks, so the 128 bins take at least 5,632 ring clocks. HIST_READY takes up to 16
+more ring clocks to become visible, which makes 5,648 ring clocks (56.5 us, about 59,300
+pixel clocks). The minimum vertical blanking in linked mode, counted from the last valid
+pixel, is therefore T - W + 290 clocks to HIST_READY, plus the host's exchange time, plus
+the 1,000-clock deadline, and at least T + D + 533 clocks. A short exchange can make the
+second bound the larger one. For W = 3,840 and T = 3,889 and a ring of two mappers, the
+first is about 61,000 pixel clocks (16 lines) with a host that keeps the ring busy. Other
+blocks in the ring add their forwarding delay to every read, so the minimum grows with
+them.
 
 Partner counts last one frame. A bin whose partner count the host does not write in a
 frame counts 0 for the partner, so a host that skips empty bins of the other mapper
@@ -448,10 +465,12 @@ later one. No port accepts a transfer while the logic behind it is in reset.
 Pixel reset alone
 -----------------
 
-When ``pix_rst_n`` is sampled low at edge n, ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0
-from edge n + 3 on, until the first output line of a frame accepted after the reset. The
-frame in progress is dropped. The block ignores the video input while the reset is held. The ring keeps running normally, and its registers, the
-shadows and the staging copy are not changed. From release 1.1, a step of the frame-tag
+When ``pix_rst_n`` is sampled low at edge n, the output pixels of edges n to n + 2 still
+appear as normal. From edge n + 3 on, ``vo_valid``, ``vo_sol`` and ``vo_sof`` are 0 until
+the first output line of a frame accepted after the reset. The rest of the frame in
+progress is dropped. The block ignores the video input while the reset is held. The ring
+keeps running normally, and its registers, the shadows and the staging copy are not
+changed. From release 1.1, a step of the frame-tag
 scrub in progress is abandoned without its write, and the scrub starts again at word 0.
 
 The post-reset window starts at the first edge that samples ``pix_rst_n`` high, and lasts
@@ -465,17 +484,31 @@ the window. The reset returns the active set to the defaults and empties the pen
 copy.
 
 The reload re-sends the staging copy if a commit has been made since the last ring reset,
-and the defaults otherwise. It uses the configuration transfer, so COMMIT_PENDING is 1
-while it runs, for at most about 60 pixel clocks with the ring running, and a COMMIT in
-that time sets COMMIT_OVERRUN. With the ring running, the reload arrives within the
-window, and the first accepted frame uses it. Uncommitted shadow writes are never
-activated by a reload. Status transfers and histogram accesses resume only after the
-reload.
+and the defaults otherwise. Uncommitted shadow writes are never activated by a reload.
+The reload uses the configuration transfer. When no commit is open at the reset,
+COMMIT_PENDING is 1 while the reload runs, for at most about 60 pixel clocks with the
+ring running, and a COMMIT in that time sets COMMIT_OVERRUN. With the ring running, the
+reload then arrives within the window, and the first accepted frame uses it.
 
-After a pixel reset the curve filter starts from the default curve, and the pixel domain's counters and flags (FRAME_COUNT,
-SCENE_CUTS, LAST_MEAN, LAST_MAX, SCENE_CUT, OWN_CUT, HIST_READY) read 0 from the next
-status transfer on. The ring side's sticky bits keep their values. A transfer that was
-open when the reset came is delivered again after it, so it is never lost.
+A configuration transfer that is open when the reset comes is delivered again after it,
+so it is never lost. For an open commit, COMMIT_PENDING stays 1 until an accepted
+``vi_sof`` applies the set, and the reload follows only after that, with the same staging
+copy. The first accepted frame therefore runs on the committed set.
+
+Status transfers and histogram accesses resume once the ring side has answered the
+reload request, within 5 ring clocks after the first edge that samples ``pix_rst_n``
+high, even while an open commit holds the reload itself back. A status transfer in
+flight when the reset comes is cut, so a pixel-side change or a SHORT_BLANK or LINK_LATE
+event in the last 16 ring clocks before a pixel reset may never read back. A histogram
+fetch, partner store or LINK_GO whose byte 3 comes during a pixel reset, or before the
+ring side has answered the reload request, keeps ACCESS_BUSY at 1 until then and is
+then served as at any time outside HIST_READY (a fetch returns 0). One in flight when
+the reset comes is served again after it unless it had already completed.
+
+After a pixel reset the curve filter starts from the default curve, and the pixel
+domain's counters and flags (FRAME_COUNT, SCENE_CUTS, LAST_MEAN, LAST_MAX, SCENE_CUT,
+OWN_CUT, HIST_READY) read 0 from the next status transfer on. The ring side's sticky
+bits keep their values.
 
 Ring reset alone
 ----------------
