@@ -238,6 +238,26 @@ codes, interpolated by the next 8 bits and rounded to 12 bits. A channel below t
 table's range (exponent above 42) gives code 0, and one above it (exponent below 9)
 gives 4095.
 
+The encoder's error against the unrounded ST 2084 code, over every input of exponents 9
+to 42 in the bit-exact model, is the following. The table has the same entries at every
+``LINEAR_BITS``, and L = 15 to 17 lie between the two columns.
+
+=========================  ===============  ===============
+input                      error at L = 14  error at L = 18
+=========================  ===============  ===============
+below 9,600 nits           -1.15 to +0.91   -1.20 to +0.91
+9,600 to 10,000 nits       -4.97 to +4.51   -5.00 to +4.51
+10,000 to 10,184 nits      -4 to -1         -4 to -1
+=========================  ===============  ===============
+
+The segment from 9,600 to 10,400 nits holds the 10,000-nit clip. Its line runs from the
+curve at 9,600 nits to the clipped 4095 at 10,400 nits, so the output steps up by 4 codes
+at 9,600 nits (4078 to 4082) and is up to 5 codes low just below 10,000 nits, where the
+curve reaches 4095 and the line only 4091. For a grey pixel the worst error there is a
+ΔE ITP of 0.87 at L = 14 and 0.88 at L = 18. From 10,184 nits on the output is 4095.
+The colour cube of the ΔE check reaches only about 400 nits, so it does not reach this
+segment.
+
 Latency
 =======
 
@@ -455,21 +475,25 @@ The minimum vertical blanking follows from this sequence. The line timer ends th
 T clocks after its last ``vi_sol``, about T - W clocks after its last valid pixel, and
 steps 1 and 2 take 286 clocks. Phase 1 cannot start before the last output pixel has
 left, T + D clocks after the last valid input pixel, and phases 1 and 2 take 535 clocks
-together. So the curve is complete about max(T - W + 823, T + D + 535) clocks after the
-last valid pixel, which is at most T + 807 (with W = 16). The interface specification
-asks for max(2,000, 2T). For T up to 1,000 the 2,000 clocks exceed T + 807, and above
-1,000, 2T does. The closest case is T = 1,000 with W = 16, which leaves about 190 clocks.
+together. Counted at the pins, with the registers of the video input and output
+included, a ``vi_sof`` finds the curve complete from max(T - W + 824, T + D + 533) clocks
+after the last valid pixel on, which is at most T + 808 (with W = 16). The
+interface specification asks for max(2,000, 2T). For T up to 1,000 the 2,000 clocks
+exceed T + 808, and above 1,000, 2T does. The closest case is T = 1,000 with W = 16,
+which leaves 192 clocks.
 With that blanking phase 2 also ends before the next ``vi_sof``, so the next frame's zone
 updates and output never meet the rewrite.
 
-In linked mode, the generator waits after the scene-cut test with HIST_READY set, about
-290 clocks after the frame has ended, until the host has exchanged the histograms and
-the scene-cut decision over the ring. The two mappers of an 8K frame therefore build the
-same curve and leave no seam at column 3,840. The build finishes about 730 clocks after
-LINK_GO, inside the 1,000 clocks that the interface specification asks for before the
-next ``vi_sof``. The exchange itself takes at least 5,632 ring clocks for a ring of two
-mappers, so the minimum vertical blanking in linked mode is about 61,000 clocks (16
-lines) at full width. An 8K60 frame at T = 3,889 spans about 4,500 line periods
+In linked mode, the generator waits after the scene-cut test with HIST_READY set until
+the host has exchanged the histograms and the scene-cut decision over the ring. The two
+mappers of an 8K frame therefore build the same curve and leave no seam at column 3,840.
+The build after LINK_GO fits inside the 1,000 clocks that the interface specification
+asks for before the next ``vi_sof``. Phase 1 still waits for the frame's last output
+pixel, so the next ``vi_sof`` must also come at least T + D + 533 clocks after the last
+valid pixel, as outside linked mode. Only a short exchange makes that the larger bound.
+The exchange itself takes at least 5,632 ring clocks for a ring of two mappers, so the
+minimum vertical blanking in linked mode is about 61,000 clocks (16 lines) at full
+width. An 8K60 frame at T = 3,889 spans about 4,500 line periods
 (1.05 GHz / 60 / 3,889), which leaves about 180 lines of blanking after the 4,320
 active ones.
 
@@ -598,7 +622,8 @@ stream instead of spreading it over the die.
 
    north  | HIST >< ZONE | LUMA0 >< LUMA1 | RGB0 >< RGB1 | >< CURVE |        (macro row, 84 um)
    west   vi_*  video in, luma | window, mask | linearizer | expansion, matrix, PQ  vo_*   east
-   south  pix_clk, pix_rst_n (SW corner)   scan_* (west half)    ring_* (east half)
+   west   pix_clk, pix_rst_n (SW corner)
+   south  scan_* (west half)    ring_* (east half)
 
 The macros stand in one row flush with the north core edge, in data-flow order from west
 to east. The row is 84 um high, so the logic band south of it is about 57 um high over
@@ -629,7 +654,7 @@ full height for the expansion, matrix and PQ stages.
 The pixel datapath runs west to east along the band south of the macros. The video
 input pins are on the west edge and the video output pins on the east edge, both inside
 the band. The ring and scan pins are on the south edge, scan in the west half and the
-ring in the east half. ``pix_clk`` and ``pix_rst_n`` are on the south edge at the
+ring in the east half. ``pix_clk`` and ``pix_rst_n`` are on the west edge at the
 southwest corner. Floorplan, pins, macros, power grid and the clock trunk are placed by
 Tcl scripts that find their objects by query.
 
