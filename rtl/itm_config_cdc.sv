@@ -115,8 +115,10 @@ module itm_config_cdc (
 
   // Pending set
   // The copy is taken once, on the first cycle the request is seen, so that the staging set is
-  // sampled well inside the time it is held.
-  assign copy = request_sync && !request_seen;
+  // sampled well inside the time it is held. After a pixel reset it also waits for the reload
+  // handshake, because until then a high request can be left over from a ring side that is
+  // already in reset, and the reload cannot complete while the ring side is in reset.
+  assign copy = reload_done && request_sync && !request_seen;
   assign apply = sof_accepted && pending_valid;
 
   always_ff @(posedge pix_clk) begin
@@ -137,7 +139,7 @@ module itm_config_cdc (
         cfg_active <= pending;
       end
       pending_valid <= copy || (pending_valid && !sof_accepted);
-      request_seen <= request_sync;
+      request_seen <= reload_done && request_sync;
       acknowledge <= request_sync && (acknowledge || (request_seen && (apply || staged_reload)));
     end
   end
