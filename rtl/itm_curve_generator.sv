@@ -2,7 +2,8 @@
 // zones with the last for a scene cut and form one reciprocal of the pixel count.
 // Phase 1 turns the cdf into filtered gains at the 257 segment boundaries and parks
 // them in the older half of the zone RAM, and phase 2 copies them into the curve RAM
-// once the last output pixel has left, unless a vi_sof came first.
+// once the last output pixel has left, unless a vi_sof came first. A frame that ends
+// while the generator is still busy has its build started as soon as the generator is idle.
 module itm_curve_generator
   import itm_pkg::*;
 (
@@ -90,6 +91,8 @@ module itm_curve_generator
   logic        build_half;
   logic        abandon;
   logic        overrun;
+  logic        build_owed;
+  logic        owed_dropped;
   logic        sum_start;
   logic        divide_done;
   logic        divide_reciprocal;
@@ -104,9 +107,11 @@ module itm_curve_generator
   logic [11:0] last_mean;
   logic [11:0] last_max;
 
-  // A vi_sof before phase 2 abandons the build, and one during phase 2 overruns it
+  // A vi_sof before phase 2 abandons the build, and one during phase 2 overruns it.
+  // A build still owed to a frame that ended during phase 2 is abandoned like a started one.
   assign abandon = sof_seen & (state == DRAIN || state == SCAN || state == LINK_WAIT || state == WAIT || state == BUILD);
-  assign overrun = (sof_seen && state == REWRITE) || (in_frame_done && state != IDLE && state != INIT);
+  assign overrun = sof_seen && state == REWRITE;
+  assign owed_dropped = sof_seen && build_owed;
   assign sum_start = (state == DRAIN && drain_count == DRAIN_LAST && !build_linked) || (state == LINK_WAIT && link_go);
 
   // Bin count as the sum, the build and the linked read see it
@@ -566,6 +571,7 @@ module itm_curve_generator
       output_done <= 1'b0;
       top <= UNIT_GAIN;
       mean_pending <= 1'b0;
+      build_owed <= 1'b0;
       short_blank <= 1'b0;
       link_late <= 1'b0;
       scene_cut <= 1'b0;
@@ -594,8 +600,18 @@ module itm_curve_generator
       if (divide_done && !divide_reciprocal) begin
         last_mean <= quotient[35:12] != 24'd0 ? 12'hFFF : quotient[11:0];
       end
+      build_owed <= !sof_seen && state != IDLE && (build_owed || in_frame_done);
       if (abandon || overrun) begin
         if (build_linked) begin
+          link_late <= 1'b1;
+        end
+        else begin
+          short_blank <= 1'b1;
+        end
+      end
+      // A dropped owed build takes its mode from the active set, which is still that of its frame.
+      if (owed_dropped) begin
+        if (cfg.linked) begin
           link_late <= 1'b1;
         end
         else begin
@@ -613,7 +629,7 @@ module itm_curve_generator
           end
         end
         IDLE: begin
-          if (in_frame_done) begin
+          if (in_frame_done || (build_owed && !sof_seen)) begin
             state <= DRAIN;
             drain_count <= 5'd0;
             build_linked <= cfg.linked;
