@@ -601,23 +601,11 @@ module itm_curve_generator
         last_mean <= quotient[35:12] != 24'd0 ? 12'hFFF : quotient[11:0];
       end
       build_owed <= !sof_seen && state != IDLE && (build_owed || in_frame_done);
-      if (abandon || overrun) begin
-        if (build_linked) begin
-          link_late <= 1'b1;
-        end
-        else begin
-          short_blank <= 1'b1;
-        end
-      end
+
+      // Blanking events, one clock each
       // A dropped owed build takes its mode from the active set, which is still that of its frame.
-      if (owed_dropped) begin
-        if (cfg.linked) begin
-          link_late <= 1'b1;
-        end
-        else begin
-          short_blank <= 1'b1;
-        end
-      end
+      short_blank <= ((abandon || overrun) && !build_linked) || (owed_dropped && !cfg.linked);
+      link_late <= ((abandon || overrun) && build_linked) || (owed_dropped && cfg.linked);
 
       case (state)
         INIT: begin
@@ -677,8 +665,6 @@ module itm_curve_generator
           if (build_cycle == BUILD_END) begin
             state <= REWRITE;
             top <= top_new;
-            short_blank <= 1'b0;
-            link_late <= 1'b0;
           end
         end
         REWRITE: begin

@@ -56,8 +56,8 @@ module itm_status_cdc (
   assign capture = capture_enable && !snapshot_request && !snapshot_acknowledge_sync;
 
   // Events
-  // The flags may be pulses or levels held until the next curve build, so only a rising edge
-  // counts, and a cleared sticky bit is not set again by a flag that stays high.
+  // The generator gives each abandon and overrun as a one-clock pulse. Only a rising edge counts,
+  // so a flag held high sets a cleared sticky bit no more than once.
   assign short_blank_event = status.short_blank && !short_blank_before;
   assign link_late_event = status.link_late && !link_late_before;
 
