@@ -373,9 +373,23 @@ module stats_tb;
     expect_equal(u_gen.top, take(), "curve top");
   endtask
 
+  // Abandon and overlap events
+  // SHORT_BLANK and LINK_LATE leave the generator as one-clock events, so the
+  // check compares the number of them since the last check with the model's 0 or 1.
+  int short_blank_events = 0;
+  int link_late_events = 0;
+  int short_blank_checked = 0;
+  int link_late_checked = 0;
+  always @(posedge clk) begin
+    if (status.short_blank) short_blank_events <= short_blank_events + 1;
+    if (status.link_late) link_late_events <= link_late_events + 1;
+  end
+
   task automatic check_status();
-    expect_equal(status.short_blank, take(), "short blank");
-    expect_equal(status.link_late, take(), "link late");
+    expect_equal(short_blank_events - short_blank_checked, take(), "short blank events");
+    expect_equal(link_late_events - link_late_checked, take(), "link late events");
+    short_blank_checked = short_blank_events;
+    link_late_checked = link_late_events;
     expect_equal(status.scene_cut, take(), "scene cut");
     expect_equal(status.own_cut, take(), "own cut");
     expect_equal(status.frame_count, take(), "frame count");
