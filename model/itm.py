@@ -32,6 +32,11 @@ STATUS_CLOCKS = 200
 STATS_CLOCKS = 400
 BUILD_CLOCKS = 1000
 
+# HIST_READY is set at most this long after the line timer ends a linked frame, even when
+# the frame has met the rewrite of the curve before it
+HIST_READY_CLOCKS = 300
+MEAN_CLOCKS = 60
+
 # Abandon points of a build, in clocks from the frame's end at the line timer (T after its
 # last vi_sol) to the next accepted vi_sof at the pins. A vi_sof at TEST_END_OFFSET reaches
 # the generator in the last clock of the scene-cut test. The mean's division ends about 40
@@ -40,6 +45,15 @@ BUILD_CLOCKS = 1000
 TEST_END_OFFSET = 286
 MEAN_DOUBT = (TEST_END_OFFSET + 20, TEST_END_OFFSET + 60)
 REWRITE_OFFSET = TEST_END_OFFSET + 276
+
+# A vi_sof in OVERLAP_OFFSETS, counted as above, meets the rewrite, which runs to its end,
+# and the frame it starts is built once the rewrite has ended. REWRITE_END bounds that end,
+# which output reads of the new frame can delay. In linked mode the same holds with the
+# offsets counted from LINK_GO as the model executes it.
+OVERLAP_OFFSETS = (REWRITE_OFFSET + 20, REWRITE_OFFSET + 200)
+REWRITE_END = (820, 900)
+LINKED_OVERLAP_OFFSETS = (490, 660)
+LINKED_REWRITE_END = (720, 800)
 
 CONFIG_ONLY_PIXELS = ("saturation", "highlight_strength", "highlight_knee", "epsilon")
 STATUS_ADDRESSES = (ring.ADDR_STATUS, ring.ADDR_FRAME_COUNT, ring.ADDR_SCENE_CUTS,
@@ -205,6 +219,9 @@ class Frame:
     counts: list = None
     partner: list = None
     cancelled: bool = False
+    following: "Frame" = None
+    build_from: tuple = None
+    overlapped: bool = False
 
 
 class Mapper:
@@ -221,6 +238,7 @@ class Mapper:
         self.last_access = None
         self.open_alternative = None
         self.reset_after_commit = False
+        self.overlap_curve = None
         self.wrap_block()
 
     def wrap_block(self):
@@ -285,6 +303,7 @@ class Mapper:
         self.state = stats.State()
         self.waiting = None
         self.open_alternative = None
+        self.overlap_curve = None
         for frame in frames:
             frame.cancelled = True
 
@@ -329,10 +348,11 @@ class Mapper:
         # which in linked mode waits for LINK_GO, or to the next frame that cuts it short
         frame.config = config
         if frame.input_done is not None:
-            if self.abandon_point(frame):
+            if config["linked"]:
+                end = frame.input_done + HIST_READY_CLOCKS + MEAN_CLOCKS
+                end = min(end, frame.next_start or end)
+            elif self.abandon_point(frame):
                 end = frame.next_start
-            elif config["linked"]:
-                end = frame.input_done + STATS_CLOCKS
             else:
                 last = frame.output_done if frame.output_done is not None else frame.input_done
                 end = max(last, frame.input_done + STATS_CLOCKS) + BUILD_CLOCKS
@@ -344,26 +364,48 @@ class Mapper:
         if alternative is not None:
             frame.alternative = frame_output(frame.rgb, frame.luma, curve, alternative)
 
+        # A frame that meets the rewrite can see the old curve or the new one
+        if self.overlap_curve is not None:
+            if alternative is not None:
+                raise UnsafeStimulus(f"frame at clock {frame.start} meets a rewrite and a configuration change")
+            frame.alternative = frame_output(frame.rgb, frame.luma, self.overlap_curve, config)
+            self.overlap_curve = None
+
     def frame_ready(self, frame):
         """Statistics drained: in linked mode the generator waits for the host."""
         if not frame.config["linked"] or self.cut_short(frame):
             return
         settings = stats_config(frame.config)
-        own_cut, _ = stats.scene_cut(stats.zone_stats(frame.luma.tolist(), settings), self.state.zones, settings)
+        zones = stats.zone_stats(frame.luma.tolist(), settings)
+        own_cut, _ = stats.scene_cut(zones, self.state.zones, settings)
         frame.counts = stats.histogram(frame.luma.tolist())
         frame.partner = [0] * stats.HIST_BINS
         self.waiting = frame
-        self.set_status(frame.last_input, self.time, hist_ready=1, own_cut=own_cut)
+
+        # The wait follows the count, the scene-cut test and the mean
+        self.set_status(frame.last_input, self.time, hist_ready=1, own_cut=own_cut,
+                        frame_count=(self.state.frame_count + 1) & 0xFFFF, last_max=max(m for _, m in zones),
+                        last_mean=stats.frame_mean(zones, sum(frame.counts)))
 
     def cut_short(self, frame):
         """The next frame started before the statistics were drained."""
         return frame.next_start is not None and frame.next_start <= frame.input_done + STATS_CLOCKS
 
     def abandon_point(self, frame):
-        """Where the next vi_sof cuts the frame's build short, 0 if it comes after the build."""
+        """Where the next vi_sof cuts the frame's build short, 0 if it comes after the build or
+        during its rewrite. The build starts at the frame's end, or when a rewrite it met ends."""
         if frame.next_start is None or frame.next_start - frame.last_input - 1 >= max(MIN_BLANK_CLOCKS, 2 * frame.period):
             return 0
-        offset = frame.next_start - frame.input_done
+        points = {self.abandon_at(frame, frame.next_start - start) for start in frame.build_from}
+        if len(points) > 1:
+            raise UnsafeStimulus(f"frame at {frame.next_start} meets the build of the frame at {frame.start} "
+                                 "at a point that depends on when the rewrite before it ended")
+        point = points.pop()
+        frame.overlapped = point is None
+        return point or 0
+
+    def abandon_at(self, frame, offset):
+        """Abandon point of a vi_sof offset clocks after the build starts, None for the rewrite."""
         if offset < TEST_END_OFFSET:
             return stats.ABANDON_BEFORE_TEST
         if offset < MEAN_DOUBT[0]:
@@ -373,36 +415,63 @@ class Mapper:
                                  f"{frame.start} is divided")
         if offset < REWRITE_OFFSET or frame.config["linked"]:
             return stats.ABANDON_AFTER_MEAN
+        if OVERLAP_OFFSETS[0] <= offset <= OVERLAP_OFFSETS[1]:
+            return None
         raise UnsafeStimulus(f"blanking after the frame at {frame.start} is short, but not short enough to be "
                              "sure that the rewrite has not started")
+
+    def overlap(self, frame, ends, old_curve):
+        """The next frame met the rewrite of this one, which ended within ends."""
+        self.overlap_curve = old_curve
+        following = frame.following
+        if following is not None and following.input_done is not None:
+            following.build_from = tuple(max(following.input_done, end) for end in ends)
+
+    def event(self, start, end, linked, overlapped):
+        """Every abandon and every overlap is an event, whatever the one before it was."""
+        name = "link_late" if linked else "short_blank"
+        if getattr(self.state, name) or overlapped:
+            self.status_busy.append((start, end + STATUS_CLOCKS))
+            self.block.status_event(name)
 
     def build(self, frame):
         linked = frame.config["linked"]
         if linked and not self.cut_short(frame):
             return
         abandon = self.abandon_point(frame)
+        old_curve = self.state.curve_words()
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state, abandon=abandon)
-        end = frame.next_start if abandon else self.time + BUILD_CLOCKS
+        end = frame.next_start if abandon else max(self.time, frame.build_from[1] + STATS_CLOCKS) + BUILD_CLOCKS
         if linked:
-            self.set_status(frame.input_done, end, hist_ready=0, link_late=self.state.link_late, **self.status_of_state())
+            self.set_status(frame.input_done, end, hist_ready=0, **self.status_of_state())
         else:
-            self.set_status(frame.input_done, end, short_blank=self.state.short_blank, **self.status_of_state())
+            self.set_status(frame.input_done, end, **self.status_of_state())
+        self.event(frame.input_done, end, linked, frame.overlapped)
+        if frame.overlapped:
+            self.overlap(frame, tuple(frame.build_from[0] + end for end in REWRITE_END), old_curve)
 
     def link_go(self, cut):
         frame = self.waiting
         if frame is None:
             return
         if frame.next_start is not None and self.time + CROSSING_CLOCKS > frame.next_start - LINK_GO_LEAD_CLOCKS:
-            raise UnsafeStimulus(f"LINK_GO at clock {self.time} is too close to the frame at {frame.next_start}")
+            offset = frame.next_start - self.time
+            if not LINKED_OVERLAP_OFFSETS[0] <= offset <= LINKED_OVERLAP_OFFSETS[1]:
+                raise UnsafeStimulus(f"LINK_GO at clock {self.time} is too close to the frame at {frame.next_start}")
+            frame.overlapped = True
         self.finish_linked(cut, self.time + BUILD_CLOCKS)
 
     def finish_linked(self, cut, end):
         frame = self.waiting
         self.waiting = None
         abandon = self.abandon_point(frame) if cut is None else 0
+        old_curve = self.state.curve_words()
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state,
                                         partner=frame.partner, link_cut=cut, abandon=abandon)
-        self.set_status(self.time, end, hist_ready=0, link_late=self.state.link_late, **self.status_of_state())
+        self.set_status(self.time, end, hist_ready=0, **self.status_of_state())
+        self.event(self.time, end, True, frame.overlapped)
+        if frame.overlapped:
+            self.overlap(frame, tuple(self.time + end for end in LINKED_REWRITE_END), old_curve)
 
 
 class Node(ring.RingNode):
@@ -438,6 +507,10 @@ def accepted_frames(timing, rgb_by_clock):
         frame.output_done = last[0] if last else None
     for frame, following in zip(frames, frames[1:]):
         frame.next_start = following.start
+        frame.following = following
+    for frame in frames:
+        if frame.input_done is not None:
+            frame.build_from = (frame.input_done, frame.input_done)
     return frames
 
 
@@ -477,7 +550,7 @@ def run(stimulus, depth):
     for frame in frames:
         events.append((frame.start, 2, "frame", frame))
         if frame.input_done is not None:
-            events.append((frame.input_done + STATS_CLOCKS, 3, "ready", frame))
+            events.append((frame.input_done + HIST_READY_CLOCKS, 3, "ready", frame))
         if frame.output_done is not None:
             events.append((max(frame.output_done + 1, frame.input_done + STATS_CLOCKS), 4, "build", frame))
     events.sort(key=lambda event: (event[0], event[1]))

@@ -154,6 +154,7 @@ class RingBlock:
 
         # Ring side
         self.ring_in_reset = False
+        self.ring_reset_coming = False
         self.staging = dict(DEFAULT_CONFIG)
         self._reset_ring_side()
 
@@ -330,6 +331,12 @@ class RingBlock:
         self._after_event()
         return dict(self.active)
 
+    def status_event(self, name):
+        """A SHORT_BLANK or LINK_LATE event, which the next status transfer carries."""
+        if not self.pixel_in_reset:
+            self.pending_events.add(name)
+        self._after_event()
+
     def set_status(self, **values):
         """Status from the statistics unit. For the names in STATUS_EVENTS a rising edge is an event."""
         for name, value in values.items():
@@ -349,13 +356,15 @@ class RingBlock:
         steps = []
         ring_running = not self.ring_in_reset
         pixel_running = not self.pixel_in_reset
-        if self.transfer_open and not self.transfer_delivered and pixel_running:
+        # The pixel side copies a transfer only once its reload is done, which proves that the
+        # ring side is out of reset and the request it sees is not one the ring reset has cut
+        if self.transfer_open and not self.transfer_delivered and pixel_running and self.reload_done:
             steps.append("deliver")
         if self.transfer_open and (self.transfer_applied or (self.transfer_reload and self.transfer_delivered)):
             steps.append("close")
         if ring_running and not self.transfer_open and self.reload_owed:
             steps.append("reload")
-        if ring_running and pixel_running and self.reload_wanted:
+        if ring_running and not self.ring_reset_coming and pixel_running and self.reload_wanted:
             steps.append("reload_request")
         if ring_running and self.reload_done and self._status_differs():
             steps.append("status")
@@ -503,6 +512,9 @@ class RingNode:
         """
         self.alignment.append((rst_n, valid, start, data))
         rst_n, valid, start, data = self.alignment.pop(0)
+        # A reset sampled at the pin but not yet through the reset tree already stops the ring
+        # side from answering a request of the pixel side, since that request needs longer to cross
+        self.block.ring_reset_coming = not all(pins[0] for pins in self.alignment)
         if not rst_n:
             if not self.block.ring_in_reset:
                 self.block.ring_reset_begin()
