@@ -83,7 +83,12 @@
       "+test=workload",
       "+test=long_pause",
       "+test=scrub",
-      "+test=last_mean"
+      "+test=last_mean",
+      "+test=both_resets",
+      "+test=rewrite_overlap",
+      "+test=short_blank_repeat",
+      "+test=link_late_repeat",
+      "+test=linked_overlap"
     ]
   },
   "spec": "doc/plan.rst",

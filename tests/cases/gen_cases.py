@@ -41,6 +41,7 @@ STARTUP_RING_CLOCKS = 4
 STARTUP_CLOCKS = 48
 assert STARTUP_CLOCKS >= STARTUP_RING_CLOCKS * RING_CLOCK + 1
 WINDOW_MARGIN = 80
+LINK_GO_OVERLAP = 600
 
 # Addresses
 ID = ring.ADDR_ID
@@ -953,6 +954,129 @@ def case_scrub():
     return case
 
 
+def case_both_resets():
+    """Ring reset and a short pixel reset that meet while a committed set waits for a
+    vi_sof, and a frame in the ring reset: it runs on the defaults the pixel reset loaded."""
+    case = Case("both_resets", 13)
+    case.configure(case.clock - 600, saturation=230, highlight_strength=0, highlight_knee=4095)
+
+    # The pixel reset is first sampled low 3.6 ns after the first ring edge that samples
+    # the ring reset, and high again 16 pixel edges later, inside the ring reset tree's delay
+    pins = itm.ring_pins(case.stimulus.ring)
+    first = len(pins) + 40
+    def miss(r):
+        remainder = (r * itm.RING_PERIOD_PS + 8124) % itm.PIX_PERIOD_PS
+        return min(remainder, itm.PIX_PERIOD_PS - remainder)
+
+    ring_edge = min(range(first, first + 200), key=miss)
+    reset_start = round((ring_edge * itm.RING_PERIOD_PS + 8124) / itm.PIX_PERIOD_PS)
+    reset_length = 16
+    start = reset_start + reset_length + 1124
+    ring_clocks = int((start - reset_start + 500) / RING_CLOCK)
+    case.ring_reset(ring_clocks, itm.bench_now(ring_edge))
+    pins = itm.ring_pins(case.stimulus.ring)
+    assert pins[ring_edge][0] == 0 and pins[ring_edge - 1][0] == 1
+    lead = reset_start * itm.PIX_PERIOD_PS + itm.PIX_PERIOD_PS // 2 - (ring_edge * itm.RING_PERIOD_PS + itm.RING_PERIOD_PS // 2)
+    assert 3500 <= lead <= 3700, lead
+    case.pixel_reset(reset_start, reset_length)
+    case.clock = start
+    case.frame(textured(case.rng, 2, 64, 0.6), 90)
+
+    # Ring back: the reload brings the defaults, since the ring reset cut the commit
+    case.blank()
+    case.read(ADDRESS["saturation"], case.settled())
+    case.read_status()
+    case.clock = max(case.clock, case.settled() + 800)
+    case.frame(textured(case.rng, 4, 64, 0.5), 90)
+    case.blank()
+    case.read_status(case.settled())
+    return case
+
+
+def grey(code, height, width):
+    return np.full((height, width, 3), code)
+
+
+def case_rewrite_overlap():
+    """A frame whose line timer ends while the rewrite of the curve before it runs, and the
+    next frame, at the full blanking, on the curve built from it."""
+    case = Case("rewrite_overlap", 14)
+    case.configure(case.clock - 600, filter_strength=256)
+    case.frame(grey(200, 2, 32), 78, start=1300)
+    case.frame(grey(900, 2, 32), 78, start=4626)
+    end = case.frame_end()
+    assert end == 4782
+    case.frame(grey(584, 2, 16), 32, start=end + 603)
+
+    # Curve from the short frame: above its bin the gain is GAIN_HIGH
+    ramp = np.repeat(np.arange(0, 1024, 8), 3).reshape(2, 64, 3)
+    case.blank(3000)
+    case.read(STATUS, case.clock - 800)
+    case.read(ring.ADDR_FRAME_COUNT)
+    case.frame(ramp, 100)
+    case.blank()
+    return case
+
+
+def case_short_blank_repeat():
+    """Abandon after abandon: SHORT_BLANK set, cleared, and set again by the next abandon."""
+    case = Case("short_blank_repeat", 15)
+    case.frame(textured(case.rng, 3, 64, 0.4), 102, start=1407)
+    first_end = case.frame_end()
+    assert first_end == 1713
+    case.frame(textured(case.rng, 3, 64, 0.7), 106, start=first_end + 384)
+    case.read(STATUS, first_end + 570)
+    case.write(STATUS, 1 << ring.STATUS_SHORT_BLANK)
+    case.read(STATUS)
+    second_end = case.frame_end()
+    assert second_end == 2415
+    case.frame(textured(case.rng, 2, 16, 0.3), 52, start=second_end + 300)
+    case.blank()
+    case.read_status(case.settled())
+    return case
+
+
+def case_link_late_repeat():
+    """Linked frames without LINK_GO: every next vi_sof ends the wait, and LINK_LATE, cleared
+    after each, is set again each time."""
+    case = Case("link_late_repeat", 16)
+    case.configure(case.clock - 700, commit=False, linked=1, highlight_strength=0)
+    start = case.frame(textured(case.rng, 2, 32, 0.5), 64)
+    case.write(COMMIT, 1, start + 300)
+    case.blank()
+    for index in range(6):
+        start = case.frame(textured(case.rng, 2, 32, 0.2 + 0.1 * index), 64)
+        case.read(STATUS, case.frame_end() + 620)
+        case.write(STATUS, 1 << ring.STATUS_LINK_LATE)
+        case.read(STATUS)
+        case.blank()
+    case.read_status(case.clock + 300)
+    return case
+
+
+def case_linked_overlap():
+    """Linked: the frame after LINK_GO starts during the rewrite and ends before it does.
+    Its HIST_READY must still come, and the frame after the next LINK_GO runs on its curve."""
+    case = Case("linked_overlap", 17)
+    case.configure(case.clock - 700, commit=False, linked=1, filter_strength=256)
+    start = case.frame(grey(200, 2, 32), 78)
+    case.write(COMMIT, 1, start + 300)
+    case.blank()
+    case.frame(grey(900, 2, 32), 78)
+    case.read(STATUS, case.frame_end() + 620)
+    case.write(ring.ADDR_LINK_GO, 0)
+    pins = itm.ring_pins(case.stimulus.ring)
+    go = itm.pix_clock_of_ring(len(pins) - ring.RING_LATENCY - 1 + 2)
+    case.frame(grey(584, 2, 16), 32, start=go + LINK_GO_OVERLAP)
+    case.read(STATUS, case.frame_end() + itm.HIST_READY_CLOCKS + itm.MEAN_CLOCKS + itm.STATUS_CLOCKS)
+    case.read(ring.ADDR_FRAME_COUNT)
+    link_go(case, 0, 0)
+    ramp = np.repeat(np.arange(0, 1024, 8), 3).reshape(2, 64, 3)
+    case.frame(ramp, 100)
+    case.blank()
+    return case
+
+
 CASES = {
     "frames": case_frames,
     "short_blank": case_short_blank,
@@ -965,6 +1089,11 @@ CASES = {
     "long_pause": case_long_pause,
     "scrub": case_scrub,
     "last_mean": case_last_mean,
+    "both_resets": case_both_resets,
+    "rewrite_overlap": case_rewrite_overlap,
+    "short_blank_repeat": case_short_blank_repeat,
+    "link_late_repeat": case_link_late_repeat,
+    "linked_overlap": case_linked_overlap,
 }
 
 
