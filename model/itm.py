@@ -58,6 +58,10 @@ LINKED_REWRITE_END = (720, 800)
 CONFIG_ONLY_PIXELS = ("saturation", "highlight_strength", "highlight_knee", "epsilon")
 STATUS_ADDRESSES = (ring.ADDR_STATUS, ring.ADDR_FRAME_COUNT, ring.ADDR_SCENE_CUTS,
                     ring.ADDR_LAST_MEAN, ring.ADDR_LAST_MAX, ring.ADDR_OWN_CUT)
+RESULT_ADDRESSES = {"frame_count": ring.ADDR_FRAME_COUNT, "scene_cuts": ring.ADDR_SCENE_CUTS,
+                    "scene_cut": ring.ADDR_STATUS, "own_cut": ring.ADDR_OWN_CUT,
+                    "last_mean": ring.ADDR_LAST_MEAN, "last_max": ring.ADDR_LAST_MAX}
+EVENT_BITS = {"short_blank": ring.STATUS_SHORT_BLANK, "link_late": ring.STATUS_LINK_LATE}
 
 
 class UnsafeStimulus(Exception):
@@ -233,6 +237,10 @@ class Mapper:
         self.time = 0
         self.waiting = None
         self.status_busy = []
+        self.event_busy = []
+        self.status_reads = []
+        self.status_clears = []
+        self.deferred_events = []
         self.last_commit = None
         self.last_close = None
         self.last_access = None
@@ -270,6 +278,10 @@ class Mapper:
                 if self.last_access is not None and self.time - self.last_access < ACCESS_CLOCKS:
                     raise UnsafeStimulus(f"histogram access at clock {self.time} while the previous one is open")
                 self.last_access = self.time
+            if address == ring.ADDR_STATUS:
+                names = {name for name, bit in EVENT_BITS.items() if value >> bit & 1}
+                if names:
+                    self.status_clears.append((self.time, names))
             write(address, value)
 
         block.commit = timed_commit
@@ -278,14 +290,34 @@ class Mapper:
 
     # Status as the ring side reads it
 
+    def busy(self, start, end, addresses=STATUS_ADDRESSES, modelled=0):
+        """Status registers in addresses may change from start, and reach the ring side by end.
+        The model's own change, at clock modelled, is on the ring side at once."""
+        if addresses:
+            self.status_busy.append((start, max(end + STATUS_CLOCKS, modelled), tuple(addresses)))
+
     def set_status(self, start, end, **values):
-        self.status_busy.append((start, end + STATUS_CLOCKS))
+        self.busy(start, end)
         self.block.set_status(**values)
 
+    def check_status_reads(self):
+        """Windows are known only once the build or the event behind them is modelled, which can
+        be later than a read inside them, so reads and clears are checked at the end of the run."""
+        for time, address in self.status_reads:
+            for start, end, addresses in self.status_busy:
+                if address in addresses and start <= time <= end:
+                    raise UnsafeStimulus(f"read of register {address:#04x} at clock {time} while status changes "
+                                         f"({start}..{end})")
+            for start, end, name in self.event_busy:
+                if address == ring.ADDR_STATUS and start <= time <= end:
+                    raise UnsafeStimulus(f"status read at clock {time} while a {name} event crosses ({start}..{end})")
+        for time, names in self.status_clears:
+            for start, end, name in self.event_busy:
+                if name in names and start <= time <= end:
+                    raise UnsafeStimulus(f"{name} clear at clock {time} while an event crosses ({start}..{end})")
+
     def check_status_read(self, address):
-        for start, end in self.status_busy:
-            if start <= self.time <= end:
-                raise UnsafeStimulus(f"read of register {address:#04x} at clock {self.time} while status changes ({start}..{end})")
+        self.status_reads.append((self.time, address))
         if address == ring.ADDR_STATUS:
             for name, last, bound in (("transfer", self.last_close, CROSSING_CLOCKS),
                                       ("histogram access", self.last_access, ACCESS_CLOCKS)):
@@ -304,6 +336,7 @@ class Mapper:
         self.waiting = None
         self.open_alternative = None
         self.overlap_curve = None
+        self.deferred_events = []
         for frame in frames:
             frame.cancelled = True
 
@@ -313,11 +346,14 @@ class Mapper:
         self.set_status(self.time, self.time + CROSSING_CLOCKS, hist_ready=0, **self.status_of_state())
 
     def ring_reset_begin(self):
-        self.status_busy.append((self.time, self.time + CROSSING_CLOCKS + STATUS_CLOCKS))
+        self.busy(self.time, self.time + CROSSING_CLOCKS)
         if self.last_commit is not None and self.time - self.last_commit < CROSSING_CLOCKS:
             self.reset_after_commit = True
 
     def start_frame(self, frame):
+        for name in self.deferred_events:
+            self.block.status_event(name)
+        self.deferred_events = []
         if self.waiting is not None:
             self.finish_linked(None, frame.start)
 
@@ -344,19 +380,17 @@ class Mapper:
             if not changed:
                 alternative = None
 
-        # The frame's own status changes, from its count at the line timer's end to its build,
-        # which in linked mode waits for LINK_GO, or to the next frame that cuts it short
+        # The frame's own status changes, from its count at the line timer's end to the wait in
+        # linked mode, or to the next frame that cuts it short. Outside linked mode the build
+        # gives the windows of its results.
         frame.config = config
-        if frame.input_done is not None:
-            if config["linked"]:
-                end = frame.input_done + HIST_READY_CLOCKS + MEAN_CLOCKS
-                end = min(end, frame.next_start or end)
-            elif self.abandon_point(frame):
-                end = frame.next_start
-            else:
-                last = frame.output_done if frame.output_done is not None else frame.input_done
-                end = max(last, frame.input_done + STATS_CLOCKS) + BUILD_CLOCKS
-            self.status_busy.append((frame.input_done, end + STATUS_CLOCKS))
+        if frame.input_done is not None and config["linked"]:
+            end = frame.input_done + HIST_READY_CLOCKS + MEAN_CLOCKS
+            end = min(end, frame.next_start or end)
+            self.busy(frame.input_done, end)
+        elif frame.input_done is not None:
+            built = None if frame.output_done is None else max(frame.output_done + 1, frame.input_done + STATS_CLOCKS)
+            self.busy(frame.input_done, built or float("inf"), (ring.ADDR_FRAME_COUNT,))
 
         curve = self.state.curve_words()
         frame.luma = frame_luma(frame.rgb)
@@ -427,11 +461,17 @@ class Mapper:
         if following is not None and following.input_done is not None:
             following.build_from = tuple(max(following.input_done, end) for end in ends)
 
-    def event(self, start, end, linked, overlapped):
-        """Every abandon and every overlap is an event, whatever the one before it was."""
+    def event(self, frame, linked):
+        """Every abandon and every overlap is an event, whatever the one before it was. It comes
+        with the next frame's vi_sof, which the model can reach after the build."""
         name = "link_late" if linked else "short_blank"
-        if getattr(self.state, name) or overlapped:
-            self.status_busy.append((start, end + STATUS_CLOCKS))
+        if not (getattr(self.state, name) or frame.overlapped):
+            return
+        start = self.time if frame.next_start is None else frame.next_start
+        self.event_busy.append((start, max(start + STATUS_CLOCKS, self.time), name))
+        if self.time < start:
+            self.deferred_events.append(name)
+        else:
             self.block.status_event(name)
 
     def build(self, frame):
@@ -440,13 +480,20 @@ class Mapper:
             return
         abandon = self.abandon_point(frame)
         old_curve = self.state.curve_words()
+        before = self.status_of_state()
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state, abandon=abandon)
-        end = frame.next_start if abandon else max(self.time, frame.build_from[1] + STATS_CLOCKS) + BUILD_CLOCKS
         if linked:
+            end = frame.next_start if abandon else max(self.time, frame.build_from[1] + STATS_CLOCKS) + BUILD_CLOCKS
             self.set_status(frame.input_done, end, hist_ready=0, **self.status_of_state())
         else:
-            self.set_status(frame.input_done, end, **self.status_of_state())
-        self.event(frame.input_done, end, linked, frame.overlapped)
+            # The count changes at the frame's end and the results by the end of the mean, or
+            # at the vi_sof that abandons the build. Only registers whose value changes are held.
+            after = self.status_of_state()
+            end = frame.next_start if abandon else frame.build_from[1] + MEAN_DOUBT[1]
+            changed = {RESULT_ADDRESSES[name] for name in after if after[name] != before[name]}
+            self.busy(frame.input_done, end, changed, modelled=self.time)
+            self.block.set_status(**after)
+        self.event(frame, linked)
         if frame.overlapped:
             self.overlap(frame, tuple(frame.build_from[0] + end for end in REWRITE_END), old_curve)
 
@@ -469,7 +516,7 @@ class Mapper:
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state,
                                         partner=frame.partner, link_cut=cut, abandon=abandon)
         self.set_status(self.time, end, hist_ready=0, **self.status_of_state())
-        self.event(self.time, end, True, frame.overlapped)
+        self.event(frame, True)
         if frame.overlapped:
             self.overlap(frame, tuple(self.time + end for end in LINKED_REWRITE_END), old_curve)
 
@@ -592,6 +639,7 @@ def run(stimulus, depth):
             mapper.ring_reset_begin()
     for when, _, kind, frame in events:
         pixel_event(when, kind, frame)
+    mapper.check_status_reads()
 
     expected.lines = output_lines(timing, frames, line_at, stimulus.end)
     expected.ignore.append((1, RESET_OUTPUT_CLOCKS - 1))
