@@ -88,7 +88,10 @@
       "+test=rewrite_overlap",
       "+test=short_blank_repeat",
       "+test=link_late_repeat",
-      "+test=linked_overlap"
+      "+test=linked_overlap",
+      "+test=overlap_repeat",
+      "+test=overlap_abandon",
+      "+test=abandon_overlap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1077,6 +1077,74 @@ def case_linked_overlap():
     return case
 
 
+def overlap_setup(case):
+    """A bright frame at the full blanking, so that the frames after it find a curve built
+    with FILTER_STRENGTH 256, and no scene cut ever, so that STATUS holds only the event bits.
+
+    Every later frame is grey and darker than the frames before it, so each pixel reads a
+    curve word at GAIN_LOW in the old and the new curve, and a frame that meets a rewrite
+    gives the same pixels whichever words it reads.
+    """
+    case.configure(case.clock - 600, filter_strength=256, cut_count_threshold=255)
+    case.frame(grey(900, 2, 32), 78, start=1300)
+    case.blank()
+    case.frame(grey(900, 2, 32), 78)
+    return case.frame_end()
+
+
+def clear_short_blank(case, at):
+    case.read(STATUS, at)
+    case.write(STATUS, 1 << ring.STATUS_SHORT_BLANK)
+    case.read(STATUS)
+
+
+def case_overlap_repeat():
+    """Overlap after overlap: a short frame meets a rewrite and ends before it does, and the
+    next frame meets the rewrite of the build owed to it. Each sets the cleared SHORT_BLANK."""
+    case = Case("overlap_repeat", 18)
+    end = overlap_setup(case)
+    case.frame(grey(584, 2, 16), 32, start=end + 603)
+    clear_short_blank(case, end + 1000)
+
+    # The owed build starts once the first rewrite has ended, 820 to 900 clocks after the end
+    case.frame(grey(200, 2, 16), 32, start=end + 1532)
+    case.read(STATUS, case.clock + 300)
+    case.blank()
+    case.read(STATUS, case.settled())
+    case.read(ring.ADDR_FRAME_COUNT)
+    return case
+
+
+def case_overlap_abandon():
+    """Abandon after overlap: a frame meets a rewrite and ends after it, and the next frame
+    abandons its build before the scene-cut test. Each sets the cleared SHORT_BLANK."""
+    case = Case("overlap_abandon", 19)
+    end = overlap_setup(case)
+    case.frame(grey(584, 8, 16), 64, start=end + 603)
+    clear_short_blank(case, end + 1000)
+    case.frame(grey(200, 2, 16), 32, start=case.frame_end() + 200)
+    case.read(STATUS, case.clock + 300)
+    case.blank()
+    case.read(STATUS, case.settled())
+    case.read(ring.ADDR_FRAME_COUNT)
+    return case
+
+
+def case_abandon_overlap():
+    """Overlap after abandon: a frame abandons the build before the scene-cut test, is built
+    itself, and the next frame meets its rewrite. Each sets the cleared SHORT_BLANK."""
+    case = Case("abandon_overlap", 20)
+    end = overlap_setup(case)
+    case.frame(grey(584, 8, 16), 64, start=end + 200)
+    clear_short_blank(case, end + 450)
+    case.frame(grey(200, 2, 16), 32, start=case.frame_end() + 672)
+    case.read(STATUS, case.clock + 300)
+    case.blank()
+    case.read(STATUS, case.settled())
+    case.read(ring.ADDR_FRAME_COUNT)
+    return case
+
+
 CASES = {
     "frames": case_frames,
     "short_blank": case_short_blank,
@@ -1094,6 +1162,9 @@ CASES = {
     "short_blank_repeat": case_short_blank_repeat,
     "link_late_repeat": case_link_late_repeat,
     "linked_overlap": case_linked_overlap,
+    "overlap_repeat": case_overlap_repeat,
+    "overlap_abandon": case_overlap_abandon,
+    "abandon_overlap": case_abandon_overlap,
 }
 
 
