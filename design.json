@@ -83,7 +83,15 @@
       "+test=workload",
       "+test=long_pause",
       "+test=scrub",
-      "+test=last_mean"
+      "+test=last_mean",
+      "+test=both_resets",
+      "+test=rewrite_overlap",
+      "+test=short_blank_repeat",
+      "+test=link_late_repeat",
+      "+test=linked_overlap",
+      "+test=overlap_repeat",
+      "+test=overlap_abandon",
+      "+test=abandon_overlap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,11 @@ STATUS_CLOCKS = 200
 STATS_CLOCKS = 400
 BUILD_CLOCKS = 1000
 
+# HIST_READY is set at most this long after the line timer ends a linked frame, even when
+# the frame has met the rewrite of the curve before it
+HIST_READY_CLOCKS = 300
+MEAN_CLOCKS = 60
+
 # Abandon points of a build, in clocks from the frame's end at the line timer (T after its
 # last vi_sol) to the next accepted vi_sof at the pins. A vi_sof at TEST_END_OFFSET reaches
 # the generator in the last clock of the scene-cut test. The mean's division ends about 40
@@ -41,9 +46,22 @@ TEST_END_OFFSET = 286
 MEAN_DOUBT = (TEST_END_OFFSET + 20, TEST_END_OFFSET + 60)
 REWRITE_OFFSET = TEST_END_OFFSET + 276
 
+# A vi_sof in OVERLAP_OFFSETS, counted as above, meets the rewrite, which runs to its end,
+# and the frame it starts is built once the rewrite has ended. REWRITE_END bounds that end,
+# which output reads of the new frame can delay. In linked mode the same holds with the
+# offsets counted from LINK_GO as the model executes it.
+OVERLAP_OFFSETS = (REWRITE_OFFSET + 20, REWRITE_OFFSET + 200)
+REWRITE_END = (820, 900)
+LINKED_OVERLAP_OFFSETS = (490, 660)
+LINKED_REWRITE_END = (720, 800)
+
 CONFIG_ONLY_PIXELS = ("saturation", "highlight_strength", "highlight_knee", "epsilon")
 STATUS_ADDRESSES = (ring.ADDR_STATUS, ring.ADDR_FRAME_COUNT, ring.ADDR_SCENE_CUTS,
                     ring.ADDR_LAST_MEAN, ring.ADDR_LAST_MAX, ring.ADDR_OWN_CUT)
+RESULT_ADDRESSES = {"frame_count": ring.ADDR_FRAME_COUNT, "scene_cuts": ring.ADDR_SCENE_CUTS,
+                    "scene_cut": ring.ADDR_STATUS, "own_cut": ring.ADDR_OWN_CUT,
+                    "last_mean": ring.ADDR_LAST_MEAN, "last_max": ring.ADDR_LAST_MAX}
+EVENT_BITS = {"short_blank": ring.STATUS_SHORT_BLANK, "link_late": ring.STATUS_LINK_LATE}
 
 
 class UnsafeStimulus(Exception):
@@ -205,6 +223,9 @@ class Frame:
     counts: list = None
     partner: list = None
     cancelled: bool = False
+    following: "Frame" = None
+    build_from: tuple = None
+    overlapped: bool = False
 
 
 class Mapper:
@@ -216,11 +237,16 @@ class Mapper:
         self.time = 0
         self.waiting = None
         self.status_busy = []
+        self.event_busy = []
+        self.status_reads = []
+        self.status_clears = []
+        self.deferred_events = []
         self.last_commit = None
         self.last_close = None
         self.last_access = None
         self.open_alternative = None
         self.reset_after_commit = False
+        self.overlap_curve = None
         self.wrap_block()
 
     def wrap_block(self):
@@ -252,6 +278,10 @@ class Mapper:
                 if self.last_access is not None and self.time - self.last_access < ACCESS_CLOCKS:
                     raise UnsafeStimulus(f"histogram access at clock {self.time} while the previous one is open")
                 self.last_access = self.time
+            if address == ring.ADDR_STATUS:
+                names = {name for name, bit in EVENT_BITS.items() if value >> bit & 1}
+                if names:
+                    self.status_clears.append((self.time, names))
             write(address, value)
 
         block.commit = timed_commit
@@ -260,14 +290,34 @@ class Mapper:
 
     # Status as the ring side reads it
 
+    def busy(self, start, end, addresses=STATUS_ADDRESSES, modelled=0):
+        """Status registers in addresses may change from start, and reach the ring side by end.
+        The model's own change, at clock modelled, is on the ring side at once."""
+        if addresses:
+            self.status_busy.append((start, max(end + STATUS_CLOCKS, modelled), tuple(addresses)))
+
     def set_status(self, start, end, **values):
-        self.status_busy.append((start, end + STATUS_CLOCKS))
+        self.busy(start, end)
         self.block.set_status(**values)
 
+    def check_status_reads(self):
+        """Windows are known only once the build or the event behind them is modelled, which can
+        be later than a read inside them, so reads and clears are checked at the end of the run."""
+        for time, address in self.status_reads:
+            for start, end, addresses in self.status_busy:
+                if address in addresses and start <= time <= end:
+                    raise UnsafeStimulus(f"read of register {address:#04x} at clock {time} while status changes "
+                                         f"({start}..{end})")
+            for start, end, name in self.event_busy:
+                if address == ring.ADDR_STATUS and start <= time <= end:
+                    raise UnsafeStimulus(f"status read at clock {time} while a {name} event crosses ({start}..{end})")
+        for time, names in self.status_clears:
+            for start, end, name in self.event_busy:
+                if name in names and start <= time <= end:
+                    raise UnsafeStimulus(f"{name} clear at clock {time} while an event crosses ({start}..{end})")
+
     def check_status_read(self, address):
-        for start, end in self.status_busy:
-            if start <= self.time <= end:
-                raise UnsafeStimulus(f"read of register {address:#04x} at clock {self.time} while status changes ({start}..{end})")
+        self.status_reads.append((self.time, address))
         if address == ring.ADDR_STATUS:
             for name, last, bound in (("transfer", self.last_close, CROSSING_CLOCKS),
                                       ("histogram access", self.last_access, ACCESS_CLOCKS)):
@@ -285,6 +335,8 @@ class Mapper:
         self.state = stats.State()
         self.waiting = None
         self.open_alternative = None
+        self.overlap_curve = None
+        self.deferred_events = []
         for frame in frames:
             frame.cancelled = True
 
@@ -294,11 +346,14 @@ class Mapper:
         self.set_status(self.time, self.time + CROSSING_CLOCKS, hist_ready=0, **self.status_of_state())
 
     def ring_reset_begin(self):
-        self.status_busy.append((self.time, self.time + CROSSING_CLOCKS + STATUS_CLOCKS))
+        self.busy(self.time, self.time + CROSSING_CLOCKS)
         if self.last_commit is not None and self.time - self.last_commit < CROSSING_CLOCKS:
             self.reset_after_commit = True
 
     def start_frame(self, frame):
+        for name in self.deferred_events:
+            self.block.status_event(name)
+        self.deferred_events = []
         if self.waiting is not None:
             self.finish_linked(None, frame.start)
 
@@ -325,18 +380,17 @@ class Mapper:
             if not changed:
                 alternative = None
 
-        # The frame's own status changes, from its count at the line timer's end to its build,
-        # which in linked mode waits for LINK_GO, or to the next frame that cuts it short
+        # The frame's own status changes, from its count at the line timer's end to the wait in
+        # linked mode, or to the next frame that cuts it short. Outside linked mode the build
+        # gives the windows of its results.
         frame.config = config
-        if frame.input_done is not None:
-            if self.abandon_point(frame):
-                end = frame.next_start
-            elif config["linked"]:
-                end = frame.input_done + STATS_CLOCKS
-            else:
-                last = frame.output_done if frame.output_done is not None else frame.input_done
-                end = max(last, frame.input_done + STATS_CLOCKS) + BUILD_CLOCKS
-            self.status_busy.append((frame.input_done, end + STATUS_CLOCKS))
+        if frame.input_done is not None and config["linked"]:
+            end = frame.input_done + HIST_READY_CLOCKS + MEAN_CLOCKS
+            end = min(end, frame.next_start or end)
+            self.busy(frame.input_done, end)
+        elif frame.input_done is not None:
+            built = None if frame.output_done is None else max(frame.output_done + 1, frame.input_done + STATS_CLOCKS)
+            self.busy(frame.input_done, built or float("inf"), (ring.ADDR_FRAME_COUNT,))
 
         curve = self.state.curve_words()
         frame.luma = frame_luma(frame.rgb)
@@ -344,26 +398,48 @@ class Mapper:
         if alternative is not None:
             frame.alternative = frame_output(frame.rgb, frame.luma, curve, alternative)
 
+        # A frame that meets the rewrite can see the old curve or the new one
+        if self.overlap_curve is not None:
+            if alternative is not None:
+                raise UnsafeStimulus(f"frame at clock {frame.start} meets a rewrite and a configuration change")
+            frame.alternative = frame_output(frame.rgb, frame.luma, self.overlap_curve, config)
+            self.overlap_curve = None
+
     def frame_ready(self, frame):
         """Statistics drained: in linked mode the generator waits for the host."""
         if not frame.config["linked"] or self.cut_short(frame):
             return
         settings = stats_config(frame.config)
-        own_cut, _ = stats.scene_cut(stats.zone_stats(frame.luma.tolist(), settings), self.state.zones, settings)
+        zones = stats.zone_stats(frame.luma.tolist(), settings)
+        own_cut, _ = stats.scene_cut(zones, self.state.zones, settings)
         frame.counts = stats.histogram(frame.luma.tolist())
         frame.partner = [0] * stats.HIST_BINS
         self.waiting = frame
-        self.set_status(frame.last_input, self.time, hist_ready=1, own_cut=own_cut)
+
+        # The wait follows the count, the scene-cut test and the mean
+        self.set_status(frame.last_input, self.time, hist_ready=1, own_cut=own_cut,
+                        frame_count=(self.state.frame_count + 1) & 0xFFFF, last_max=max(m for _, m in zones),
+                        last_mean=stats.frame_mean(zones, sum(frame.counts)))
 
     def cut_short(self, frame):
         """The next frame started before the statistics were drained."""
         return frame.next_start is not None and frame.next_start <= frame.input_done + STATS_CLOCKS
 
     def abandon_point(self, frame):
-        """Where the next vi_sof cuts the frame's build short, 0 if it comes after the build."""
+        """Where the next vi_sof cuts the frame's build short, 0 if it comes after the build or
+        during its rewrite. The build starts at the frame's end, or when a rewrite it met ends."""
         if frame.next_start is None or frame.next_start - frame.last_input - 1 >= max(MIN_BLANK_CLOCKS, 2 * frame.period):
             return 0
-        offset = frame.next_start - frame.input_done
+        points = {self.abandon_at(frame, frame.next_start - start) for start in frame.build_from}
+        if len(points) > 1:
+            raise UnsafeStimulus(f"frame at {frame.next_start} meets the build of the frame at {frame.start} "
+                                 "at a point that depends on when the rewrite before it ended")
+        point = points.pop()
+        frame.overlapped = point is None
+        return point or 0
+
+    def abandon_at(self, frame, offset):
+        """Abandon point of a vi_sof offset clocks after the build starts, None for the rewrite."""
         if offset < TEST_END_OFFSET:
             return stats.ABANDON_BEFORE_TEST
         if offset < MEAN_DOUBT[0]:
@@ -373,36 +449,76 @@ class Mapper:
                                  f"{frame.start} is divided")
         if offset < REWRITE_OFFSET or frame.config["linked"]:
             return stats.ABANDON_AFTER_MEAN
+        if OVERLAP_OFFSETS[0] <= offset <= OVERLAP_OFFSETS[1]:
+            return None
         raise UnsafeStimulus(f"blanking after the frame at {frame.start} is short, but not short enough to be "
                              "sure that the rewrite has not started")
+
+    def overlap(self, frame, ends, old_curve):
+        """The next frame met the rewrite of this one, which ended within ends."""
+        self.overlap_curve = old_curve
+        following = frame.following
+        if following is not None and following.input_done is not None:
+            following.build_from = tuple(max(following.input_done, end) for end in ends)
+
+    def event(self, frame, linked):
+        """Every abandon and every overlap is an event, whatever the one before it was. It comes
+        with the next frame's vi_sof, which the model can reach after the build."""
+        name = "link_late" if linked else "short_blank"
+        if not (getattr(self.state, name) or frame.overlapped):
+            return
+        start = self.time if frame.next_start is None else frame.next_start
+        self.event_busy.append((start, max(start + STATUS_CLOCKS, self.time), name))
+        if self.time < start:
+            self.deferred_events.append(name)
+        else:
+            self.block.status_event(name)
 
     def build(self, frame):
         linked = frame.config["linked"]
         if linked and not self.cut_short(frame):
             return
         abandon = self.abandon_point(frame)
+        old_curve = self.state.curve_words()
+        before = self.status_of_state()
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state, abandon=abandon)
-        end = frame.next_start if abandon else self.time + BUILD_CLOCKS
         if linked:
-            self.set_status(frame.input_done, end, hist_ready=0, link_late=self.state.link_late, **self.status_of_state())
+            end = frame.next_start if abandon else max(self.time, frame.build_from[1] + STATS_CLOCKS) + BUILD_CLOCKS
+            self.set_status(frame.input_done, end, hist_ready=0, **self.status_of_state())
         else:
-            self.set_status(frame.input_done, end, short_blank=self.state.short_blank, **self.status_of_state())
+            # The count changes at the frame's end and the results by the end of the mean, or
+            # at the vi_sof that abandons the build. Only registers whose value changes are held.
+            after = self.status_of_state()
+            end = frame.next_start if abandon else frame.build_from[1] + MEAN_DOUBT[1]
+            changed = {RESULT_ADDRESSES[name] for name in after if after[name] != before[name]}
+            self.busy(frame.input_done, end, changed, modelled=self.time)
+            self.block.set_status(**after)
+        self.event(frame, linked)
+        if frame.overlapped:
+            self.overlap(frame, tuple(frame.build_from[0] + end for end in REWRITE_END), old_curve)
 
     def link_go(self, cut):
         frame = self.waiting
         if frame is None:
             return
         if frame.next_start is not None and self.time + CROSSING_CLOCKS > frame.next_start - LINK_GO_LEAD_CLOCKS:
-            raise UnsafeStimulus(f"LINK_GO at clock {self.time} is too close to the frame at {frame.next_start}")
+            offset = frame.next_start - self.time
+            if not LINKED_OVERLAP_OFFSETS[0] <= offset <= LINKED_OVERLAP_OFFSETS[1]:
+                raise UnsafeStimulus(f"LINK_GO at clock {self.time} is too close to the frame at {frame.next_start}")
+            frame.overlapped = True
         self.finish_linked(cut, self.time + BUILD_CLOCKS)
 
     def finish_linked(self, cut, end):
         frame = self.waiting
         self.waiting = None
         abandon = self.abandon_point(frame) if cut is None else 0
+        old_curve = self.state.curve_words()
         self.state, _ = stats.run_frame(frame.luma.tolist(), stats_config(frame.config), self.state,
                                         partner=frame.partner, link_cut=cut, abandon=abandon)
-        self.set_status(self.time, end, hist_ready=0, link_late=self.state.link_late, **self.status_of_state())
+        self.set_status(self.time, end, hist_ready=0, **self.status_of_state())
+        self.event(frame, True)
+        if frame.overlapped:
+            self.overlap(frame, tuple(self.time + end for end in LINKED_REWRITE_END), old_curve)
 
 
 class Node(ring.RingNode):
@@ -438,6 +554,10 @@ def accepted_frames(timing, rgb_by_clock):
         frame.output_done = last[0] if last else None
     for frame, following in zip(frames, frames[1:]):
         frame.next_start = following.start
+        frame.following = following
+    for frame in frames:
+        if frame.input_done is not None:
+            frame.build_from = (frame.input_done, frame.input_done)
     return frames
 
 
@@ -477,7 +597,7 @@ def run(stimulus, depth):
     for frame in frames:
         events.append((frame.start, 2, "frame", frame))
         if frame.input_done is not None:
-            events.append((frame.input_done + STATS_CLOCKS, 3, "ready", frame))
+            events.append((frame.input_done + HIST_READY_CLOCKS, 3, "ready", frame))
         if frame.output_done is not None:
             events.append((max(frame.output_done + 1, frame.input_done + STATS_CLOCKS), 4, "build", frame))
     events.sort(key=lambda event: (event[0], event[1]))
@@ -519,6 +639,7 @@ def run(stimulus, depth):
             mapper.ring_reset_begin()
     for when, _, kind, frame in events:
         pixel_event(when, kind, frame)
+    mapper.check_status_reads()
 
     expected.lines = output_lines(timing, frames, line_at, stimulus.end)
     expected.ignore.append((1, RESET_OUTPUT_CLOCKS - 1))
