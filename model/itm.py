@@ -32,6 +32,13 @@ STATUS_CLOCKS = 200
 STATS_CLOCKS = 400
 BUILD_CLOCKS = 1000
 
+# A ring reset returns the ring side of every crossing to idle, but the acknowledge of a
+# transfer that the pixel side has just closed can still reach it after the reset, and
+# COMMIT_PENDING can read 1 for 3 ring clocks. The model refuses a STATUS read or a COMMIT
+# for 3 ring clocks from its first edge out of reset, which is two ring clocks after the
+# first edge that samples ring_rst_n high, so a COMMIT sent as the first frame is taken.
+STALE_ACKNOWLEDGE_CLOCKS = 3 * RING_PERIOD_PS // PIX_PERIOD_PS
+
 # HIST_READY is set at most this long after the line timer ends a linked frame, even when
 # the frame has met the rewrite of the curve before it
 HIST_READY_CLOCKS = 300
@@ -244,6 +251,9 @@ class Mapper:
         self.last_commit = None
         self.last_close = None
         self.last_access = None
+        self.last_access_address = None
+        self.ring_resets = []
+        self.quiet_resets = []
         self.open_alternative = None
         self.reset_after_commit = False
         self.overlap_curve = None
@@ -255,10 +265,15 @@ class Mapper:
         commit = block.commit
         read = block.read
         write = block.write
+        ring_reset_begin = block.ring_reset_begin
+        ring_reset_end = block.ring_reset_end
 
         def timed_commit():
-            if self.last_close is not None and self.last_close <= self.time < self.last_close + CROSSING_CLOCKS:
+            if self.transfer_closing():
                 raise UnsafeStimulus(f"commit at clock {self.time} may or may not find the previous transfer open")
+            if self.acknowledge_stale():
+                raise UnsafeStimulus(f"commit at clock {self.time} may meet the acknowledge of a transfer closed "
+                                     "before the ring reset")
             was_open = block.transfer_open
             commit()
             if not was_open:
@@ -268,25 +283,68 @@ class Mapper:
         def timed_read(address):
             if address in STATUS_ADDRESSES:
                 self.check_status_read(address)
-            if address in (ring.ADDR_HIST_OWN_HI, ring.ADDR_HIST_OWN_LO):
-                if self.last_access is not None and self.time - self.last_access < ACCESS_CLOCKS:
-                    raise UnsafeStimulus(f"read of the fetched count at clock {self.time} before the fetch is done")
+            if address in (ring.ADDR_HIST_OWN_HI, ring.ADDR_HIST_OWN_LO) and self.access_open():
+                raise UnsafeStimulus(f"read of the fetched count at clock {self.time} before the fetch is done")
             return read(address)
 
         def timed_write(address, value):
             if address in (ring.ADDR_HIST_INDEX, ring.ADDR_HIST_PARTNER_LO, ring.ADDR_LINK_GO):
-                if self.last_access is not None and self.time - self.last_access < ACCESS_CLOCKS:
+                if self.access_open():
                     raise UnsafeStimulus(f"histogram access at clock {self.time} while the previous one is open")
                 self.last_access = self.time
+                self.last_access_address = address
             if address == ring.ADDR_STATUS:
                 names = {name for name, bit in EVENT_BITS.items() if value >> bit & 1}
                 if names:
                     self.status_clears.append((self.time, names))
             write(address, value)
 
+        def timed_ring_reset_begin():
+            # The reset is noted before the ring side forgets the transfer it cuts
+            if self.last_access is not None and self.time - self.last_access < ACCESS_CLOCKS \
+                    and self.last_access_address != ring.ADDR_HIST_INDEX:
+                raise UnsafeStimulus(f"ring reset at clock {self.time} may or may not cut the partner store or "
+                                     "LINK_GO before the pixel side takes it")
+            closing = block.transfer_open or (self.last_close is not None
+                                              and self.time < self.last_close + CROSSING_CLOCKS)
+            self.ring_resets.append([self.time, None, closing])
+            ring_reset_begin()
+
+        def timed_ring_reset_end():
+            self.ring_resets[-1][1] = self.time
+            ring_reset_end()
+
         block.commit = timed_commit
         block.read = timed_read
         block.write = timed_write
+        block.ring_reset_begin = timed_ring_reset_begin
+        block.ring_reset_end = timed_ring_reset_end
+
+    def reset_since(self, time):
+        """The last ring reset, as [begin, end, closing], if it began at or after time."""
+        if time is not None and self.ring_resets and self.ring_resets[-1][0] >= time:
+            return self.ring_resets[-1]
+        return None
+
+    def transfer_closing(self):
+        """A transfer closed less than CROSSING_CLOCKS ago, and no ring reset has since
+        returned the ring side to idle."""
+        if self.last_close is None or not self.last_close <= self.time < self.last_close + CROSSING_CLOCKS:
+            return False
+        return self.reset_since(self.last_close) is None
+
+    def acknowledge_stale(self):
+        """Inside the first ring clocks after a ring reset that met an open or closing transfer."""
+        if not self.ring_resets:
+            return False
+        _, end, closing = self.ring_resets[-1]
+        return closing and end is not None and end <= self.time < end + STALE_ACKNOWLEDGE_CLOCKS
+
+    def access_open(self):
+        """A histogram access started less than ACCESS_CLOCKS ago and not cut by a ring reset."""
+        if self.last_access is None or self.time - self.last_access >= ACCESS_CLOCKS:
+            return False
+        return self.reset_since(self.last_access) is None
 
     # Status as the ring side reads it
 
@@ -311,6 +369,13 @@ class Mapper:
             for start, end, name in self.event_busy:
                 if address == ring.ADDR_STATUS and start <= time <= end:
                     raise UnsafeStimulus(f"status read at clock {time} while a {name} event crosses ({start}..{end})")
+        # A STATUS bit that the model learns late can fall in the window of a quiet reset
+        for start, end in self.quiet_resets:
+            late = any(ring.ADDR_STATUS in addresses and busy_start <= end and start <= busy_end
+                       for busy_start, busy_end, addresses in self.status_busy)
+            for time, address in self.status_reads:
+                if late and address == ring.ADDR_STATUS and start <= time <= end:
+                    raise UnsafeStimulus(f"status read at clock {time} after a ring reset while status changes")
         for time, names in self.status_clears:
             for start, end, name in self.event_busy:
                 if name in names and start <= time <= end:
@@ -319,10 +384,13 @@ class Mapper:
     def check_status_read(self, address):
         self.status_reads.append((self.time, address))
         if address == ring.ADDR_STATUS:
-            for name, last, bound in (("transfer", self.last_close, CROSSING_CLOCKS),
-                                      ("histogram access", self.last_access, ACCESS_CLOCKS)):
-                if last is not None and last <= self.time < last + bound:
-                    raise UnsafeStimulus(f"status read at clock {self.time} while a {name} may be closing")
+            if self.transfer_closing():
+                raise UnsafeStimulus(f"status read at clock {self.time} while a transfer may be closing")
+            if self.access_open():
+                raise UnsafeStimulus(f"status read at clock {self.time} while a histogram access may be closing")
+            if self.acknowledge_stale():
+                raise UnsafeStimulus(f"status read at clock {self.time} may see COMMIT_PENDING of a transfer "
+                                     "closed before the ring reset")
 
     def status_of_state(self):
         names = ("frame_count", "scene_cuts", "scene_cut", "own_cut", "last_mean", "last_max")
@@ -346,7 +414,15 @@ class Mapper:
         self.set_status(self.time, self.time + CROSSING_CLOCKS, hist_ready=0, **self.status_of_state())
 
     def ring_reset_begin(self):
-        self.busy(self.time, self.time + CROSSING_CLOCKS)
+        """The ring side's status copy reads 0 until the first status transfer after the reset.
+        STATUS is held only if that transfer can change one of its bits."""
+        levels = self.block.pixel_status
+        if levels["scene_cut"] or levels["hist_ready"]:
+            self.busy(self.time, self.time + CROSSING_CLOCKS)
+        else:
+            self.busy(self.time, self.time + CROSSING_CLOCKS,
+                      tuple(address for address in STATUS_ADDRESSES if address != ring.ADDR_STATUS))
+            self.quiet_resets.append((self.time, self.time + CROSSING_CLOCKS + STATUS_CLOCKS))
         if self.last_commit is not None and self.time - self.last_commit < CROSSING_CLOCKS:
             self.reset_after_commit = True
 
