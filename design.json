@@ -91,7 +91,9 @@
       "+test=linked_overlap",
       "+test=overlap_repeat",
       "+test=overlap_abandon",
-      "+test=abandon_overlap"
+      "+test=abandon_overlap",
+      "+test=ring_reset_commit",
+      "+test=ring_reset_fetch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1145,6 +1145,116 @@ def case_abandon_overlap():
     return case
 
 
+def ring_edge_after(clock):
+    """First ring_clk rising edge after pix_clk edge clock, and its lead in picoseconds."""
+    time = clock * itm.PIX_PERIOD_PS + itm.PIX_PERIOD_PS // 2
+    edge = (time - itm.RING_PERIOD_PS // 2) // itm.RING_PERIOD_PS + 1
+    return edge, edge * itm.RING_PERIOD_PS + itm.RING_PERIOD_PS // 2 - time
+
+
+def ring_reset_at(case, edge, length):
+    """Ring reset whose first low ring_rst_n is sampled at ring edge edge."""
+    assert len(itm.ring_pins(case.stimulus.ring)) - ring.RING_LATENCY - 1 <= edge
+    case.ring_reset(length, itm.bench_now(edge))
+    pins = itm.ring_pins(case.stimulus.ring)
+    assert pins[edge][0] == 0 and pins[edge - 1][0] == 1 and pins[edge + length][0] == 1
+
+
+def case_ring_reset_commit():
+    """A short ring reset while the handshake of an applied commit closes, then a shadow
+    write and a COMMIT in the first ring clocks after it.
+
+    Each frame applies the set committed after the reset before it. The next reset is
+    first sampled from two ring edges before to three after the first ring edge that
+    follows the frame's vi_sof, with that vi_sof 0.5 to 8.5 ns ahead of the ring edge, so
+    the reset tree's output meets the acknowledge before it rises, while it crosses and
+    while the handshake returns to idle. Every other COMMIT is the first frame after the
+    reset and commits the defaults, with the shadow write after it, which the next reset
+    discards. COMMIT_PENDING is read until the next vi_sof.
+    """
+    case = Case("ring_reset_commit", 21)
+    case.configure(case.clock - 700, commit=False, saturation=100, highlight_strength=80)
+    start = case.frame(textured(case.rng, 2, 32, 0.5), 64)
+    case.write(COMMIT, 1, start + 300)
+    case.blank()
+
+    index = 0
+    for delay in (-2, -1, 0, 1, 2, 3):
+        for lead in (500, 2500, 4500, 6500, 8500):
+            start = min(range(case.clock, case.clock + 11), key=lambda clock: abs(ring_edge_after(clock)[1] - lead))
+            case.frame(textured(case.rng, 2, 32, 0.3 + 0.03 * index), 64, start=start)
+            edge, _ = ring_edge_after(start)
+            ring_reset_at(case, edge + delay, 1 + index % 3)
+            if index % 2:
+                case.write(COMMIT, 1)
+                case.write(ADDRESS["saturation"], 20 + 9 * index)
+            else:
+                case.write(ADDRESS["saturation"], 20 + 9 * index)
+                case.write(COMMIT, 1)
+            for _ in range(4):
+                case.read(STATUS)
+            case.blank()
+            case.read(STATUS, case.clock - 150)
+            index += 1
+
+    case.frame(textured(case.rng, 2, 32, 0.6), 64)
+    case.blank()
+    case.read(ADDRESS["saturation"], case.settled())
+    case.read_status()
+    return case
+
+
+def case_ring_reset_fetch():
+    """Linked: a histogram fetch cut or just completed by a short ring reset, and a fetch of
+    another bin in the first ring clocks after it, whose count must come back.
+
+    The reset is first sampled 1 to 10 ring clocks after byte 3 of HIST_INDEX, for one to
+    three ring clocks, at four phases of the ring edges against pix_clk. The eight bins
+    fetched hold 16 to 128 pixels, so no two counts are equal.
+    """
+    case = Case("ring_reset_fetch", 22)
+    colours = bin_colours()
+    width = 16
+    case.configure(case.clock - 700, commit=False, linked=1, highlight_strength=0)
+    start = case.frame(textured(case.rng, 2, 32, 0.5), 64)
+    case.write(COMMIT, 1, start + 300)
+    case.blank()
+
+    bins = [7, 19, 33, 50, 64, 81, 97, 115]
+    lines = [b for count, b in enumerate(bins, 1) for _ in range(count)]
+    case.frame(bin_picture(case.rng, colours, lines, width), width + 16)
+    ready = case.frame_end() + itm.STATS_CLOCKS + itm.STATUS_CLOCKS + 200
+    case.read(STATUS, ready)
+
+    spacing = int(itm.ACCESS_CLOCKS / RING_CLOCK) + 1
+    index = 0
+    for phase in range(0, itm.PIX_PERIOD_PS, itm.PIX_PERIOD_PS // 4):
+        for delay in range(1, 11):
+            for length in (1, 2, 3):
+                # Idle ring clocks that put byte 3 of HIST_INDEX at the phase
+                free = len(itm.ring_pins(case.stimulus.ring)) - ring.RING_LATENCY - 1
+                def miss(idle):
+                    edge = free + spacing + idle + 3
+                    lag = (edge * itm.RING_PERIOD_PS + itm.RING_PERIOD_PS // 2 - itm.PIX_PERIOD_PS // 2) % itm.PIX_PERIOD_PS
+                    return abs(lag - phase)
+                idle = min(range(40), key=miss)
+                case.idle(spacing + idle)
+                case.write(ring.ADDR_HIST_INDEX, bins[index % len(bins)])
+                byte3 = len(itm.ring_pins(case.stimulus.ring)) - ring.RING_LATENCY - 2
+                ring_reset_at(case, byte3 + delay, length)
+                case.write(ring.ADDR_HIST_INDEX, bins[(index + 1) % len(bins)])
+                case.idle(spacing - 2)
+                case.read(ring.ADDR_HIST_OWN_HI)
+                case.read(ring.ADDR_HIST_OWN_LO)
+                index += 1
+
+    link_go(case, 0, 0)
+    case.frame(textured(case.rng, 2, 32, 0.5), 64)
+    case.blank()
+    case.read_status(case.settled())
+    return case
+
+
 CASES = {
     "frames": case_frames,
     "short_blank": case_short_blank,
@@ -1165,6 +1275,8 @@ CASES = {
     "overlap_repeat": case_overlap_repeat,
     "overlap_abandon": case_overlap_abandon,
     "abandon_overlap": case_abandon_overlap,
+    "ring_reset_commit": case_ring_reset_commit,
+    "ring_reset_fetch": case_ring_reset_fetch,
 }
 
 
