@@ -182,6 +182,17 @@ name = "last_mean_pending"
 patch = "tests/faults/last_mean_pending.patch"
 fails = "bench:run/test=last_mean"
 
+# Stale acknowledge after a short ring reset
+[[fault]]
+name = "commit_stale_acknowledge"
+patch = "tests/faults/commit_stale_acknowledge.patch"
+fails = "bench:run/test=ring_reset_commit"
+
+[[fault]]
+name = "fetch_stale_acknowledge"
+patch = "tests/faults/fetch_stale_acknowledge.patch"
+fails = "bench:run/test=ring_reset_fetch"
+
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/itm.lef"
