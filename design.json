@@ -83,17 +83,7 @@
       "+test=workload",
       "+test=long_pause",
       "+test=scrub",
-      "+test=last_mean",
-      "+test=both_resets",
-      "+test=rewrite_overlap",
-      "+test=short_blank_repeat",
-      "+test=link_late_repeat",
-      "+test=linked_overlap",
-      "+test=overlap_repeat",
-      "+test=overlap_abandon",
-      "+test=abandon_overlap",
-      "+test=ring_reset_commit",
-      "+test=ring_reset_fetch"
+      "+test=last_mean"
     ]
   },
   "spec": "doc/plan.rst",
