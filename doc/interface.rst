@@ -529,8 +529,9 @@ and video continues without a break. A configuration transfer that the reset cut
 either completed whole by the pixel side or not at all, never replaced by defaults or a
 mix. Until the first status transfer after the reset, STATUS and the counters read 0,
 except that COMMIT_PENDING can read 1 for up to 3 ring clocks if the pixel side had
-just acknowledged a transfer. A SHORT_BLANK or LINK_LATE event less than about 150 ns
-before the end of the reset can still set its sticky bit after it. Read-back shows the
+just acknowledged a transfer. A SHORT_BLANK or LINK_LATE event that comes during the
+reset, or that the status transfer cut by the reset was carrying, sets its sticky bit
+after the reset, by the first status transfer. Read-back shows the
 defaults while the active set is unchanged, so a host that resets the ring alone
 rewrites and commits the configuration it wants.
 
