@@ -12,6 +12,7 @@ module itm_tb;
   localparam int RING_LATENCY = 3;
   localparam int MAX_REPORTS = 20;
   localparam int WATCHDOG_CLOCKS = 20000;
+  localparam int MAX_CASES = 64;
 
   // Video commands
   localparam logic [7:0] OP_LINE = 8'h01;
@@ -97,8 +98,18 @@ module itm_tb;
     .scan_out(scan_out)
   );
 
-  // Run state
+  // Run state: the cases of tests/cases/NAME.list in turn, or the case NAME alone
   string test_name;
+  string case_names [0:MAX_CASES-1];
+  int case_total;
+  string case_name;
+  int failed_cases;
+  string failed_names;
+  bit clocks_on;
+  bit case_running;
+  realtime watchdog_time;
+  int pixel_reset_clocks;
+  int ring_reset_clocks;
   int errors;
   int reports;
   bit ring_done;
@@ -122,13 +133,15 @@ module itm_tb;
   bit print_rate;
   logic [31:0] junk;
 
-  // Figures
+  // Figures, over every case of the run
   int latency_max;
   bit rate_open;
   int unsigned rate_sol;
   int rate_count;
   longint rate_clocks;
   longint rate_pixels;
+  longint run_rate_clocks;
+  longint run_rate_pixels;
 
   // Ring side, in ring_clk rising edges
   int unsigned ring_now;
@@ -152,7 +165,7 @@ module itm_tb;
   function automatic void fail(string message);
     errors++;
     if (reports < MAX_REPORTS)
-      $display("BENCH FAIL %s: %s", test_name, message);
+      $display("BENCH FAIL %s: %s", case_name, message);
     reports++;
   endfunction
 
@@ -164,19 +177,113 @@ module itm_tb;
     return int'(out_line[k][119:108]);
   endfunction
 
-  // Setup
-  initial begin
-    real period;
+  // Case names, one a line after the generator's header
+  task automatic read_list();
+    int list;
+    string line;
 
-    pix_half = 0.476;
-    ring_half = 5.0;
-    if ($value$plusargs("period_ns=%f", period))
-      pix_half = period / 2.0;
-    if ($value$plusargs("ring_period_ns=%f", period))
-      ring_half = period / 2.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "frames";
+    case_total = 0;
+    list = $fopen({"tests/cases/", test_name, ".list"}, "r");
+    if (list == 0) begin
+      case_names[0] = test_name;
+      case_total = 1;
+      return;
+    end
+    while ($fgets(line, list) != 0) begin
+      while (line.len() > 0 && (line[line.len() - 1] == 8'h0a || line[line.len() - 1] == 8'h0d || line[line.len() - 1] == 8'h20))
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line.substr(0, 1) == "//")
+        continue;
+      if (case_total == MAX_CASES) begin
+        $display("BENCH FAIL %s: more than %0d cases in the list", test_name, MAX_CASES);
+        $finish;
+      end
+      case_names[case_total] = line;
+      case_total++;
+    end
+    $fclose(list);
+    if (case_total == 0) begin
+      $display("BENCH FAIL %s: the list names no case", test_name);
+      $finish;
+    end
+  endtask
 
+  // Case files and the power-up resets they start with
+  task automatic load_case();
+    for (int i = 0; i < VIDEO_DEPTH; i++)
+      video_command[i] = '0;
+    for (int i = 0; i < PIXEL_DEPTH; i++) begin
+      pixel_in[i] = '0;
+      pixel_out[i] = '0;
+    end
+    for (int i = 0; i < LINE_DEPTH; i++)
+      out_line[i] = '0;
+    for (int i = 0; i < RING_DEPTH; i++)
+      ring_command[i] = '0;
+    for (int i = 0; i < READ_DEPTH; i++)
+      read_value[i] = '0;
+
+    $readmemh({"tests/cases/", case_name, ".video"}, video_command);
+    $readmemh({"tests/cases/", case_name, ".pixels"}, pixel_in);
+    $readmemh({"tests/cases/", case_name, ".lines"}, out_line);
+    $readmemh({"tests/cases/", case_name, ".expect"}, pixel_out);
+    $readmemh({"tests/cases/", case_name, ".ring"}, ring_command);
+    $readmemh({"tests/cases/", case_name, ".reads"}, read_value);
+
+    video_count = 0;
+    while (video_count < VIDEO_DEPTH && video_command[video_count][63:56] != OP_VIDEO_END)
+      video_count++;
+    ring_count = 0;
+    while (ring_count < RING_DEPTH && ring_command[ring_count][127:120] != OP_RING_END)
+      ring_count++;
+    if (video_count == VIDEO_DEPTH || ring_count == RING_DEPTH) begin
+      $display("BENCH FAIL %s: case files missing or without an end command", case_name);
+      $finish;
+    end
+    end_clock = video_command[video_count][31:0];
+
+    // Power-up as the interface specification requires: both resets asserted together
+    // from the start for at least 4 ring clocks
+    pixel_reset_clocks = 0;
+    ring_reset_clocks = 0;
+    for (int i = 0; i < video_count; i++)
+      if (video_command[i][63:56] == OP_PIX_RESET && video_command[i][31:0] == 1) begin
+        pixel_reset_clocks = int'(video_command[i][55:32]) + 1;
+        break;
+      end
+    for (int i = 0; i < ring_count; i++)
+      if (ring_command[i][127:120] != OP_READS) begin
+        if (ring_command[i][127:120] == OP_RING_RESET && ring_command[i][119:96] == 0)
+          ring_reset_clocks = int'(ring_command[i][95:64]);
+        break;
+      end
+    if (ring_reset_clocks < 4 || real'(pixel_reset_clocks) * 2.0 * pix_half < 4.0 * 2.0 * ring_half) begin
+      $display("BENCH FAIL %s: case error: power-up resets of %0d pixel and %0d ring clocks, under 4 ring clocks",
+               case_name, pixel_reset_clocks, ring_reset_clocks);
+      $finish;
+    end
+  endtask
+
+  // Inputs idle and resets asserted, each side at a falling edge of its own clock
+  function automatic void reset_video();
+    pix_rst_n = 1'b0;
+    vi_valid = 1'b0;
+    vi_sol = 1'b0;
+    vi_sof = 1'b0;
+    vi_r = '0;
+    vi_g = '0;
+    vi_b = '0;
+  endfunction
+
+  function automatic void reset_ring();
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_start = 1'b0;
+    ring_in_data = '0;
+  endfunction
+
+  // Counters and state of a case, as at time zero
+  function automatic void start_case();
     errors = 0;
     reports = 0;
     ring_done = 1'b0;
@@ -189,13 +296,11 @@ module itm_tb;
     line_sof = 1'b0;
     reset_left = 0;
     ignore_until = 0;
-    end_clock = 0;
     out_lines = 0;
     out_index = 0;
     variant = -1;
     print_rate = 1'b0;
     junk = 32'h1f2e3d4c;
-    latency_max = 0;
     rate_open = 1'b0;
     rate_sol = 0;
     rate_count = 0;
@@ -220,87 +325,129 @@ module itm_tb;
       ring_expect[i] = '0;
     for (int i = 0; i < INPUT_LINE_DEPTH; i++)
       in_sol[i] = 0;
-    video_command[0] = '0;
-    ring_command[0] = '0;
+  endfunction
 
-    $readmemh({"tests/cases/", test_name, ".video"}, video_command);
-    $readmemh({"tests/cases/", test_name, ".pixels"}, pixel_in);
-    $readmemh({"tests/cases/", test_name, ".lines"}, out_line);
-    $readmemh({"tests/cases/", test_name, ".expect"}, pixel_out);
-    $readmemh({"tests/cases/", test_name, ".ring"}, ring_command);
-    $readmemh({"tests/cases/", test_name, ".reads"}, read_value);
-
-    video_count = 0;
-    while (video_count < VIDEO_DEPTH && video_command[video_count][63:56] != OP_VIDEO_END)
-      video_count++;
-    ring_count = 0;
-    while (ring_count < RING_DEPTH && ring_command[ring_count][127:120] != OP_RING_END)
-      ring_count++;
-    if (video_count == VIDEO_DEPTH || ring_count == RING_DEPTH) begin
-      $display("BENCH FAIL %s: case files missing or without an end command", test_name);
-      $finish;
+  // Checks at the end of a case
+  function automatic void finish_case();
+    if (out_index < out_lines)
+      fail($sformatf("%0d of %0d output lines were not seen", out_lines - out_index, out_lines));
+    if (!ring_done)
+      fail($sformatf("ring commands left at the end, %0d of %0d done", ring_index, ring_count));
+    if (read_index != read_count)
+      fail($sformatf("%0d ring reads expected, %0d seen", read_count, read_index));
+    if (print_rate) begin
+      if (rate_clocks == 0)
+        fail("no whole output line period for the pixel rate");
+      run_rate_clocks += rate_clocks;
+      run_rate_pixels += rate_pixels;
     end
-    end_clock = video_command[video_count][31:0];
 
-    // Power-up as the interface specification requires: both resets asserted together
-    // from the start for at least 4 ring clocks
-    begin
-      int pixel_reset_clocks;
-      int ring_reset_clocks;
-      pixel_reset_clocks = 0;
-      ring_reset_clocks = 0;
-      for (int i = 0; i < video_count; i++)
-        if (video_command[i][63:56] == OP_PIX_RESET && video_command[i][31:0] == 1) begin
-          pixel_reset_clocks = int'(video_command[i][55:32]) + 1;
-          break;
-        end
-      for (int i = 0; i < ring_count; i++)
-        if (ring_command[i][127:120] != OP_READS) begin
-          if (ring_command[i][127:120] == OP_RING_RESET && ring_command[i][119:96] == 0)
-            ring_reset_clocks = int'(ring_command[i][95:64]);
-          break;
-        end
-      if (ring_reset_clocks < 4 || real'(pixel_reset_clocks) * 2.0 * pix_half < 4.0 * 2.0 * ring_half) begin
-        $display("BENCH FAIL %s: case error: power-up resets of %0d pixel and %0d ring clocks, under 4 ring clocks",
-                 test_name, pixel_reset_clocks, ring_reset_clocks);
+    if (errors > 0) begin
+      failed_cases++;
+      failed_names = {failed_names, " ", case_name};
+    end
+    if (case_total > 1) begin
+      if (errors == 0)
+        $display("CASE %s pass", case_name);
+      else
+        $display("CASE %s FAIL, %0d mismatches", case_name, errors);
+    end
+  endfunction
+
+  // Sequence of the cases
+  initial begin
+    real period;
+
+    pix_half = 0.476;
+    ring_half = 5.0;
+    if ($value$plusargs("period_ns=%f", period))
+      pix_half = period / 2.0;
+    if ($value$plusargs("ring_period_ns=%f", period))
+      ring_half = period / 2.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "frames";
+    read_list();
+
+    failed_cases = 0;
+    failed_names = "";
+    latency_max = 0;
+    run_rate_clocks = 0;
+    run_rate_pixels = 0;
+    case_running = 1'b0;
+    now = 0;
+    reset_video();
+    reset_ring();
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    for (int k = 0; k < case_total; k++) begin
+      case_name = case_names[k];
+      load_case();
+      watchdog_time = $realtime + 2.0 * pix_half * (end_clock + WATCHDOG_CLOCKS);
+
+      // Both resets asserted as at power-up, with the clocks running, then the clocks
+      // stopped low. They start again together so that the case sees the same phase
+      // between them as at time zero.
+      if (k > 0) begin
+        reset_video();
+        @(negedge ring_clk);
+        reset_ring();
+        fork
+          repeat (pixel_reset_clocks) @(negedge pix_clk);
+          repeat (ring_reset_clocks) @(negedge ring_clk);
+        join
+        clocks_on = 1'b0;
+        #(4.0 * (pix_half + ring_half));
+      end
+
+      start_case();
+      clocks_on = 1'b1;
+      case_running = 1'b1;
+      wait (!case_running);
+      finish_case();
+    end
+
+    if (latency_max > 0)
+      $display("FIGURE latency_clocks %0d", latency_max);
+    if (run_rate_clocks > 0)
+      $display("FIGURE pixel_rate %0.6f", real'(run_rate_pixels) / real'(run_rate_clocks));
+    if (failed_cases == 0)
+      $display("BENCH PASS");
+    else if (case_total == 1)
+      $display("BENCH FAIL %s: %0d mismatches", case_name, errors);
+    else
+      $display("BENCH FAIL %s: %0d of %0d cases failed:%s", test_name, failed_cases, case_total, failed_names);
+    $finish;
+  end
+
+  // Clocks, low until the first case starts them
+  initial begin
+    pix_clk = 1'b0;
+    forever begin
+      wait (clocks_on);
+      #(pix_half) pix_clk = 1'b1;
+      #(pix_half) pix_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever begin
+      wait (clocks_on);
+      #(ring_half) ring_clk = 1'b1;
+      #(ring_half) ring_clk = 1'b0;
+    end
+  end
+
+  // Watchdog, against the time allowed to the case under way
+  initial begin
+    forever begin
+      #(2.0 * pix_half * WATCHDOG_CLOCKS);
+      if ($realtime > watchdog_time) begin
+        $display("BENCH FAIL %s: watchdog at clock %0d", case_name, now);
         $finish;
       end
     end
-
-    // Both resets asserted at the first edges, inputs idle
-    pix_clk = 1'b0;
-    ring_clk = 1'b0;
-    pix_rst_n = 1'b0;
-    vi_valid = 1'b0;
-    vi_sol = 1'b0;
-    vi_sof = 1'b0;
-    vi_r = '0;
-    vi_g = '0;
-    vi_b = '0;
-    ring_rst_n = 1'b0;
-    ring_in_valid = 1'b0;
-    ring_in_start = 1'b0;
-    ring_in_data = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
-  end
-
-  initial begin
-    #0;
-    forever #(pix_half) pix_clk = ~pix_clk;
-  end
-
-  initial begin
-    #0;
-    forever #(ring_half) ring_clk = ~ring_clk;
-  end
-
-  // Watchdog
-  initial begin
-    #(pix_half);
-    #(2.0 * pix_half * (end_clock + WATCHDOG_CLOCKS));
-    $display("BENCH FAIL %s: watchdog at clock %0d", test_name, now);
-    $finish;
   end
 
   // Video output check, for the outputs that edge now samples
@@ -438,37 +585,20 @@ module itm_tb;
     end
   endtask
 
-  task automatic finish_run();
-    if (out_index < out_lines)
-      fail($sformatf("%0d of %0d output lines were not seen", out_lines - out_index, out_lines));
-    if (!ring_done)
-      fail($sformatf("ring commands left at the end, %0d of %0d done", ring_index, ring_count));
-    if (read_index != read_count)
-      fail($sformatf("%0d ring reads expected, %0d seen", read_count, read_index));
-    if (latency_max > 0)
-      $display("FIGURE latency_clocks %0d", latency_max);
-    if (print_rate) begin
-      if (rate_clocks == 0)
-        fail("no whole output line period for the pixel rate");
-      else
-        $display("FIGURE pixel_rate %0.6f", real'(rate_pixels) / real'(rate_clocks));
-    end
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
-    $finish;
-  endtask
-
   initial begin
     forever begin
       @(negedge pix_clk);
-      run_video_commands();
-      check_video();
-      drive_video();
-      if (now == end_clock)
-        finish_run();
-      now++;
+      if (case_running) begin
+        run_video_commands();
+        check_video();
+        drive_video();
+        if (now == end_clock) begin
+          case_running = 1'b0;
+          now = 0;
+        end else begin
+          now++;
+        end
+      end
     end
   end
 
@@ -577,9 +707,11 @@ module itm_tb;
   initial begin
     forever begin
       @(negedge ring_clk);
-      check_ring();
-      drive_ring();
-      ring_now++;
+      if (case_running) begin
+        check_ring();
+        drive_ring();
+        ring_now++;
+      end
     end
   end
 

@@ -1279,15 +1279,42 @@ CASES = {
     "ring_reset_fetch": case_ring_reset_fetch,
 }
 
+# Cases that one bench run plays in turn, each after both resets as at power-up
+LISTS = {
+    "defects": [
+        "both_resets",
+        "rewrite_overlap",
+        "short_blank_repeat",
+        "link_late_repeat",
+        "linked_overlap",
+        "overlap_repeat",
+        "overlap_abandon",
+        "abandon_overlap",
+        "ring_reset_commit",
+        "ring_reset_fetch",
+    ],
+}
+
+
+def write_list(folder, name):
+    with open(folder / f"{name}.list", "w") as handle:
+        handle.write(HEADER)
+        for case in LISTS[name]:
+            handle.write(case + "\n")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", default=list(CASES) + ["linked_pair"])
+    parser.add_argument("names", nargs="*", default=list(CASES) + ["linked_pair"] + list(LISTS))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     args = parser.parse_args()
     for name in args.names:
         if name == "linked_pair":
             write_linked_pair(args.out)
+            continue
+        if name in LISTS:
+            write_list(args.out, name)
+            print(f"{name}: {len(LISTS[name])} cases")
             continue
         case = CASES[name]()
         expected = case.write_files(args.out)
