@@ -83,7 +83,8 @@
       "+test=workload",
       "+test=long_pause",
       "+test=scrub",
-      "+test=last_mean"
+      "+test=last_mean",
+      "+test=defects"
     ]
   },
   "spec": "doc/plan.rst",

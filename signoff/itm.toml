@@ -135,15 +135,6 @@ files = ["tb/itm_linked_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=linked_pair"]
 
-# The same bench on the defects mended after release 1.0 and on short ring
-# resets. Sign-off's bench takes twelve runs at most, which the runs above
-# nearly fill.
-[[extra_bench]]
-top = "itm_tb"
-files = ["tb/itm_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=both_resets", "+test=rewrite_overlap", "+test=short_blank_repeat", "+test=link_late_repeat", "+test=linked_overlap", "+test=overlap_repeat", "+test=overlap_abandon", "+test=abandon_overlap", "+test=ring_reset_commit", "+test=ring_reset_fetch"]
-
 # Faults of the review's hazards
 [[fault]]
 name = "rgb_ring_256"
@@ -195,12 +186,12 @@ fails = "bench:run/test=last_mean"
 [[fault]]
 name = "commit_stale_acknowledge"
 patch = "tests/faults/commit_stale_acknowledge.patch"
-fails = "bench:run/test=ring_reset_commit"
+fails = "bench:run/test=defects"
 
 [[fault]]
 name = "fetch_stale_acknowledge"
 patch = "tests/faults/fetch_stale_acknowledge.patch"
-fails = "bench:run/test=ring_reset_fetch"
+fails = "bench:run/test=defects"
 
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]

@@ -16,29 +16,18 @@ mkdir -p "$build"
 python3 - "$source" > "$build/bench.env" <<'EOF'
 import glob
 import json
-import os
 import shlex
 import sys
-import tomllib
 
 source = sys.argv[1]
 design = json.load(open(f"{source}/design.json"))
 bench = design["bench"]
-
-# Runs of the same bench that sign-off lists apart, beyond its twelve
-runs = list(bench["plusargs"])
-configuration = f"{source}/signoff/itm.toml"
-if not os.path.exists(configuration):
-    configuration = "signoff/itm.toml"
-for extra in tomllib.load(open(configuration, "rb")).get("extra_bench", []):
-    if extra["top"] == bench["top"]:
-        runs += extra["plusargs"]
 models = [path for path in sorted(glob.glob(f"{source}/tb/models/*.v")) if path not in design["files"]]
 bound = [f"{source}/tb/itm_tb_checks.sv", f"{source}/tb/itm_scrub_monitor.sv"]
 files = design["files"] + models + bench["files"] + bound
 print("files=(" + " ".join(shlex.quote(path) for path in files) + ")")
 print("top=" + shlex.quote(bench["top"]))
-print("runs=(" + " ".join(shlex.quote(run) for run in runs) + ")")
+print("runs=(" + " ".join(shlex.quote(run) for run in bench["plusargs"]) + ")")
 print("period=" + str(design["clocks"][0]["period_ns"]))
 EOF
 source "$build/bench.env"

@@ -11,21 +11,14 @@ python3 - > "$build/bench.env" <<'EOF'
 import glob
 import json
 import shlex
-import tomllib
 
 design = json.load(open("design.json"))
 bench = design["bench"]
-
-# Runs of the same bench that sign-off lists apart, beyond its twelve
-runs = list(bench["plusargs"])
-for extra in tomllib.load(open("signoff/itm.toml", "rb")).get("extra_bench", []):
-    if extra["top"] == bench["top"]:
-        runs += extra["plusargs"]
 models = [path for path in sorted(glob.glob("tb/models/*.v")) if path not in design["files"]]
 files = design["files"] + models + bench["files"]
 print("files=(" + " ".join(shlex.quote(path) for path in files) + ")")
 print("top=" + shlex.quote(bench["top"]))
-print("runs=(" + " ".join(shlex.quote(run) for run in runs) + ")")
+print("runs=(" + " ".join(shlex.quote(run) for run in bench["plusargs"]) + ")")
 print("period=" + str(design["clocks"][0]["period_ns"]))
 print("timescale=" + shlex.quote(bench.get("timescale") or "1ns/1ps"))
 EOF
