@@ -177,6 +177,14 @@ module itm_tb;
     return int'(out_line[k][119:108]);
   endfunction
 
+  // A $finish under Verilator lets the calling process run on to its next wait, so
+  // the process is held here to keep a later line from following the verdict
+  task automatic stop(string message);
+    $display("%s", message);
+    $finish;
+    wait (1'b0);
+  endtask
+
   // Case names, one a line after the generator's header
   task automatic read_list();
     int list;
@@ -194,18 +202,14 @@ module itm_tb;
         line = line.substr(0, line.len() - 2);
       if (line.len() == 0 || line.substr(0, 1) == "//")
         continue;
-      if (case_total == MAX_CASES) begin
-        $display("BENCH FAIL %s: more than %0d cases in the list", test_name, MAX_CASES);
-        $finish;
-      end
+      if (case_total == MAX_CASES)
+        stop($sformatf("BENCH FAIL %s: more than %0d cases in the list", test_name, MAX_CASES));
       case_names[case_total] = line;
       case_total++;
     end
     $fclose(list);
-    if (case_total == 0) begin
-      $display("BENCH FAIL %s: the list names no case", test_name);
-      $finish;
-    end
+    if (case_total == 0)
+      stop($sformatf("BENCH FAIL %s: the list names no case", test_name));
   endtask
 
   // Case files and the power-up resets they start with
@@ -236,10 +240,8 @@ module itm_tb;
     ring_count = 0;
     while (ring_count < RING_DEPTH && ring_command[ring_count][127:120] != OP_RING_END)
       ring_count++;
-    if (video_count == VIDEO_DEPTH || ring_count == RING_DEPTH) begin
-      $display("BENCH FAIL %s: case files missing or without an end command", case_name);
-      $finish;
-    end
+    if (video_count == VIDEO_DEPTH || ring_count == RING_DEPTH)
+      stop($sformatf("BENCH FAIL %s: case files missing or without an end command", case_name));
     end_clock = video_command[video_count][31:0];
 
     // Power-up as the interface specification requires: both resets asserted together
@@ -257,11 +259,9 @@ module itm_tb;
           ring_reset_clocks = int'(ring_command[i][95:64]);
         break;
       end
-    if (ring_reset_clocks < 4 || real'(pixel_reset_clocks) * 2.0 * pix_half < 4.0 * 2.0 * ring_half) begin
-      $display("BENCH FAIL %s: case error: power-up resets of %0d pixel and %0d ring clocks, under 4 ring clocks",
-               case_name, pixel_reset_clocks, ring_reset_clocks);
-      $finish;
-    end
+    if (ring_reset_clocks < 4 || real'(pixel_reset_clocks) * 2.0 * pix_half < 4.0 * 2.0 * ring_half)
+      stop($sformatf("BENCH FAIL %s: case error: power-up resets of %0d pixel and %0d ring clocks, under 4 ring clocks",
+                     case_name, pixel_reset_clocks, ring_reset_clocks));
   endtask
 
   // Inputs idle and resets asserted, each side at a falling edge of its own clock
