@@ -989,19 +989,36 @@ test=scrub               scrub steps that meet a pixel update of the same bin, f
                          the first clock after it
 test=last_mean           a ``vi_sof`` that reaches the generator in the last clock of the
                          scene-cut test
-test=both_resets         both resets while a committed set waits, the pixel reset ending
+test=defects             the cases below in turn, each after both resets
+=======================  =================================================================
+
+The run test=defects plays the cases named in ``tests/cases/defects.list``. Before each
+case after the first, the testbench asserts both resets for the case's power-up clocks
+with the clocks running, then stops both clocks low and starts them again together. Each
+case thus meets the clock phases and counters of a run of its own, and it is checked as
+one. A mismatch names its case, and the run passes only when every case passes. The cases
+cover the defects mended after release 1.0 and short ring resets:
+
+=======================  =================================================================
+case                     content
+=======================  =================================================================
+both_resets              both resets while a committed set waits, the pixel reset ending
                          while the ring side's request is still in its synchronizer, then
                          a frame before the reload, which must run on the defaults
-test=rewrite_overlap     a frame whose line timer ends while the rewrite of the curve
+rewrite_overlap          a frame whose line timer ends while the rewrite of the curve
                          before it still runs, then a frame on the curve built from it
-test=linked_overlap      the same in linked mode, where the short frame's HIST_READY must
+linked_overlap           the same in linked mode, where the short frame's HIST_READY must
                          come
-test=short_blank_repeat  abandon after abandon, with SHORT_BLANK cleared between
-test=link_late_repeat    six linked frames without LINK_GO, with LINK_LATE cleared after
+short_blank_repeat       abandon after abandon, with SHORT_BLANK cleared between
+link_late_repeat         six linked frames without LINK_GO, with LINK_LATE cleared after
                          each
-test=overlap_repeat      overlap after overlap, with SHORT_BLANK cleared between
-test=overlap_abandon     abandon after overlap, with SHORT_BLANK cleared between
-test=abandon_overlap     overlap after abandon, with SHORT_BLANK cleared between
+overlap_repeat           overlap after overlap, with SHORT_BLANK cleared between
+overlap_abandon          abandon after overlap, with SHORT_BLANK cleared between
+abandon_overlap          overlap after abandon, with SHORT_BLANK cleared between
+ring_reset_commit        a ring reset of 1 to 3 ring clocks around a ``vi_sof`` that
+                         applies a commit, then a shadow write and a COMMIT at once
+ring_reset_fetch         a linked fetch cut 1 to 10 ring clocks after byte 3 of
+                         HIST_INDEX, then a fetch of another bin at once
 =======================  =================================================================
 
 The workload run prints ``FIGURE pixel_rate`` (0.987400, output pixels over clocks of
