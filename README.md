@@ -159,10 +159,9 @@ audit and the failure cases of the clock-tree check and the scan flush. These ch
 three at a time, on up to nine threads, once the other lanes have normally ended. The
 second lane runs `signoff run signoff/itm.toml --only lock,design,bench,coverage,mutants`,
 checks the tables and ΔE ITP, and runs the unit benches, the mutant proofs and the other
-failure cases. The third makes the patched copy of functional ECO 1 (`make eco1-source`)
-and runs `signoff run signoff/itm_eco1.toml --only lock,design,bench,coverage,mutants` on
-it, then the ECO's case-file check, its bound assertions from zeros with their failure
-case, and the statistics unit bench on the patched RTL (`make eco1-stats-unit`). The ECO's flow is not in CI, because it starts from release 1.0's routed database.
+failure cases. The third runs the bench with the histogram's and the RGB line buffer's
+assertions bound in (`make bench-checks`) with its failure case, and checks that the
+generator gives every committed case file (`make cases-check`).
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
 time goes to global placement.
@@ -201,13 +200,10 @@ scripts. It takes about two hours. The abstract and the timing models are commit
 | `make model-check` | table package up to date, ΔE ITP over the dithered cube |
 | `make handoff` | hand-off views of the final database in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and cell audit |
 | `make handoff-check`, `handoff-check-fails` | timing models, LEF pins and constraints against the routed block at every corner, and the failure case on an edited arc, pin and delay |
-| `bash tests/run_bench.sh` | the bench's eight runs in Verilator, for development |
+| `bash tests/run_bench.sh` | the bench's twelve runs in Verilator, for development |
+| `make bench-checks`, `bench-seeds`, `bench-checks-fails` | every bench run with the bound assertions, from zeros or from 24 random starts, and the failure case without same-bin forwarding |
+| `make cases-check` | the case generator against the committed case files |
 | `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
-| `make eco1` | functional ECO 1 from `build/itm/6_final.odb` to its own GDS in `build/eco1/`, one target a stage (specification, Functional ECO) |
-| `make eco1-drc` | trial, not in the chain: the router's checker on the ECO's routed database and a route again of the ECO's nets at its markers (record e06) |
-| `make eco1-eco` | the block's own ECO stage (`flow/eco.tcl`) on the ECO's filled database, in `build/eco1/eco/` |
-| `make eco1-records RUN=...` | the ECO's layout picture (`doc/layout_eco1.png`) and the worst paths of its last sign-off run (`runs/RUN_paths.txt`) |
-| `make eco1-signoff` | sign-off of ECO 1 with the release bars (`signoff/itm_eco1.toml`), its hand-off views in `build/handoff_eco1/` and the own checks on its database; `make signoff` runs it last |
 
 The checks on the placed database (`audit`, `check-floorplan`, `early` and
 `clock-check-fails`) judge `build/itm/3_place.*`, or CI's database when
