@@ -215,11 +215,31 @@ handoff-check-fails: $(HANDOFF_SUMS) $(LIBS)
 clock-check: $(FINAL) $(LIBS)
 	python3 scripts/clock_tree_check.py $(FINAL) --log $(BUILD_DIR)/reports/clock_tree
 
-# The placed database has no tree yet, so the check must fail on it.
+# The placed database has no tree yet, so the check must fail on it. The
+# recorded tree's worst pair at SS splits below the root, at 86.7 ps after
+# its common path, and the same record with a stray line or an untimed sink
+# must fail too.
+CLOCK_CASE := tests/cases/clock_tree_skew.arrivals
+CLOCK_BAD := $(BUILD_DIR)/clock_check_fails
 clock-check-fails: $(PLACED) $(LIBS)
 	@if python3 scripts/clock_tree_check.py $(PLACED) --parasitics estimate; then \
 		echo "clock_tree_check passed a design without a clock tree"; exit 1; \
 	else echo "clock_tree_check failed on the placed design, as it must"; fi
+	@mkdir -p $(CLOCK_BAD)
+	@if python3 scripts/clock_tree_check.py --records $(CLOCK_CASE) > $(CLOCK_BAD)/skew.log; then \
+		cat $(CLOCK_BAD)/skew.log; echo "clock_tree_check passed a skew over the limit"; exit 1; fi
+	grep -F 'SS: skew 86.7 ps from register_a/CLK (late) to register_c/CLK (early), split at trunk_west/Y' $(CLOCK_BAD)/skew.log
+	grep -E '^SS +4 +250.0 +153.8 +86.7 +- +FAIL$$' $(CLOCK_BAD)/skew.log
+	grep -E '^TT .* pass$$' $(CLOCK_BAD)/skew.log
+	sed '3a leaf_b/Y' $(CLOCK_CASE) > $(CLOCK_BAD)/unparsed.arrivals
+	@if python3 scripts/clock_tree_check.py --records $(CLOCK_BAD)/unparsed.arrivals > $(CLOCK_BAD)/unparsed.log; then \
+		cat $(CLOCK_BAD)/unparsed.log; echo "clock_tree_check passed an unparsed line"; exit 1; fi
+	grep -F "SS: unparsed line 4: 'leaf_b/Y'" $(CLOCK_BAD)/unparsed.log
+	sed -e '/^SINK\tsram_d/{s/^SINK/UNTIMED/;s/\tleaf_d.*//}' $(CLOCK_CASE) > $(CLOCK_BAD)/untimed.arrivals
+	@if python3 scripts/clock_tree_check.py --records $(CLOCK_BAD)/untimed.arrivals > $(CLOCK_BAD)/untimed.log; then \
+		cat $(CLOCK_BAD)/untimed.log; echo "clock_tree_check passed an untimed sink"; exit 1; fi
+	grep -F 'FF: untimed pin: sram_d/clk' $(CLOCK_BAD)/untimed.log
+	@echo "clock_tree_check failed on the skew case, the stray line and the untimed sink, as it must"
 
 # Checks
 AUDIT_NETLIST ?= $(PLACED_NETLIST)
