@@ -38,20 +38,71 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# SRAM clock pins onto the register tree
-# Each macro gets a leaf buffer of its own, placed at its clock pins and fed
-# from the net that feeds the nearest register leaf, so that its clock pins
-# sit at the registers' depth. Hung straight on a register leaf, the two
-# clock pins of the histogram register file and their wire took that leaf's
-# slew to 80.8 ps at TT (run r06), over the 60 ps limit.
-set macro_buffer BUFx8_ASAP7_75t_SL
-set macro_buffer_master [[ord::get_db] findMaster $macro_buffer]
-set macro_pins_by_inst [dict create]
-foreach entry $macro_clock_pins {
-    lassign $entry iterm root_net
-    dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+# Branch buffers onto their loads
+# The builder puts its branch points on a grid over the whole core, and
+# those that fall on the macro row are pushed to the nearest free site. On
+# release 1.0's placement the west half's lower levels landed at x = 82 um,
+# 85 to 110 um from leaves at the west edge, and those leaves came about
+# 60 ps later than the rest. Each branch buffer is moved to the centre of its
+# loads, the deepest first, so that every level stands over the level below
+# it. A buffer with one load is a repeater on a long wire and stays.
+set depths {}
+set frontier [list [list [[$block findBTerm pix_clk] getNet] 0]]
+while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers} {
+            continue
+        }
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} {
+            lappend depths [list $inst [expr {$depth + 1}] $output_net]
+            lappend frontier [list $output_net [expr {$depth + 1}]]
+        }
+    }
 }
-set register_leaves {}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 1 $depths] {
+    lassign $entry inst depth net
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set branch [expr {[llength $loads] > 1}]
+    foreach load $loads {
+        if {[[$load getMaster] getName] ni $clock_buffers} {
+            set branch 0
+        }
+    }
+    if {!$branch} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        set box [$load getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    incr moved
+}
+puts "cts: $moved branch buffers of pix_clk moved to the centre of their loads"
+
+# SRAM clock pins onto the register tree
+# Each SRAM clock pin gets a leaf buffer of its own, placed at the pin and fed
+# from the branch buffer nearest to it among those that feed register
+# leaves, so that it sits at the registers' depth. A pin loads its buffer
+# with 25 fF, twice a register leaf's 24 flip-flops, so the buffer is a
+# BUFx12f. Hung straight on a register leaf, the two clock pins of the
+# histogram register file and their wire took that leaf's slew to 80.8 ps at
+# TT (run r06), over the 60 ps limit.
+set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_parents [dict create]
 foreach candidate [$block getInsts] {
     if {[[$candidate getMaster] getName] ni $clock_buffers} {
         continue
@@ -63,36 +114,34 @@ foreach candidate [$block getInsts] {
     foreach load [$net getITerms] {
         set load_master [[[$load getInst] getMaster] getName]
         if {[string match SDFH* $load_master] || [string match DFF* $load_master]} {
-            lappend register_leaves $candidate
+            set parent_net [[$candidate findITerm A] getNet]
+            foreach driver [$parent_net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    dict set leaf_parents [[$driver getInst] getName] [$driver getInst]
+                }
+            }
             break
         }
     }
 }
 set macro_index 0
-dict for {inst_name iterms} $macro_pins_by_inst {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
+foreach entry $macro_clock_pins {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e30
-    foreach candidate $register_leaves {
-        lassign [$candidate getLocation] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    foreach candidate [dict values $leaf_parents] {
+        set box [$candidate getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $candidate
         }
     }
     if {$best eq ""} {
-        error "cts: no register leaf for $inst_name"
+        error "cts: no branch buffer above the register leaves"
     }
-    set parent_net [[$best findITerm A] getNet]
+    set parent_net [[$best findITerm Y] getNet]
     set buffer_name "clkbuf_macro_${macro_index}_pix_clk"
     set net_name "clknet_macro_${macro_index}_pix_clk"
     incr macro_index
@@ -101,12 +150,11 @@ dict for {inst_name iterms} $macro_pins_by_inst {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent_net
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
+    $iterm connect $net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    puts "cts: $inst_name on $buffer_name, fed from [$parent_net getName] beside [$best getName]"
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $buffer_name, fed from\
+        [$parent_net getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
 # Constraints against the built tree
