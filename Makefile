@@ -218,7 +218,7 @@ clock-check: $(FINAL) $(LIBS)
 # The placed database has no tree yet, so the check must fail on it. The
 # recorded tree's worst pair at SS splits below the root, at 86.7 ps after
 # its common path, and the same record with a stray line or an untimed sink
-# must fail too.
+# must fail too, as must constraints without one of the derates.
 CLOCK_CASE := tests/cases/clock_tree_skew.arrivals
 CLOCK_BAD := $(BUILD_DIR)/clock_check_fails
 clock-check-fails: $(PLACED) $(LIBS)
@@ -239,7 +239,11 @@ clock-check-fails: $(PLACED) $(LIBS)
 	@if python3 scripts/clock_tree_check.py --records $(CLOCK_BAD)/untimed.arrivals > $(CLOCK_BAD)/untimed.log; then \
 		cat $(CLOCK_BAD)/untimed.log; echo "clock_tree_check passed an untimed sink"; exit 1; fi
 	grep -F 'FF: untimed pin: sram_d/clk' $(CLOCK_BAD)/untimed.log
-	@echo "clock_tree_check failed on the skew case, the stray line and the untimed sink, as it must"
+	sed '/^set_timing_derate -late 1.05 -net_delay$$/d' constraints/itm_func.sdc > $(CLOCK_BAD)/no_derate.sdc
+	@if python3 scripts/clock_tree_check.py $(PLACED) --sdc $(CLOCK_BAD)/no_derate.sdc > $(CLOCK_BAD)/no_derate.log; then \
+		cat $(CLOCK_BAD)/no_derate.log; echo "clock_tree_check passed constraints without the late net derate"; exit 1; fi
+	grep -F 'does not set set_timing_derate -late 1.05 -net_delay' $(CLOCK_BAD)/no_derate.log
+	@echo "clock_tree_check failed on the skew case, the stray line, the untimed sink and the missing derate, as it must"
 
 # Checks
 AUDIT_NETLIST ?= $(PLACED_NETLIST)

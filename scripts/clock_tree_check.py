@@ -27,6 +27,9 @@ FAULTS = {
     "OTHER_LOAD": "tree load that is neither a sink nor a buffer",
     "FALL_SINK": "register on the falling edge",
 }
+# The sign-off derates that the constraints must set on every cell and net
+DERATES = [("early", "0.95", "cell_delay"), ("late", "1.05", "cell_delay"),
+           ("early", "0.95", "net_delay"), ("late", "1.05", "net_delay")]
 TIMER_CLOCK = re.compile(r"^Clock (\S+)$")
 TIMER_LINE = re.compile(rf"^\s*{NUMBER} (source latency|target latency|clock uncertainty|CRPR|setup skew|hold skew)"
                         r"(?: (\S+) [\^v])?$")
@@ -161,6 +164,17 @@ def timer_skew(path, check):
     return figures, None
 
 
+def missing_derates(sdc):
+    """Derates of DERATES that the constraints file does not set for the whole design."""
+    with open(sdc) as handle:
+        commands = [line.split() for line in handle.read().splitlines()]
+    missing = []
+    for edge, value, kind in DERATES:
+        if ["set_timing_derate", f"-{edge}", value, f"-{kind}"] not in commands:
+            missing.append(f"set_timing_derate -{edge} {value} -{kind}")
+    return missing
+
+
 def run_corner(corner, args):
     """One openroad session for the corner: its record lines, timer figures and faults."""
     faults = []
@@ -244,6 +258,12 @@ def main():
 
     if not os.path.exists(args.database):
         sys.exit(f"clock_tree_check: no database or record {args.database}")
+    if not args.records:
+        missing = missing_derates(args.sdc)
+        if missing:
+            print(f"{args.sdc} does not set {', '.join(missing)}")
+            print("CLOCK TREE CHECK FAIL")
+            return 1
     records = split_records(args.database) if args.records else {}
     failed = False
     rows = []
