@@ -327,7 +327,7 @@ walks through the words in address order, one step a word, and in each step read
 word and, if its age is 2 or more, rewrites its tag as the current frame index minus 2.
 Such a word counts as zero before and after the step, so the scrub changes no count, sum,
 maximum, status register or output pixel. Release 1.0 has no scrub, and release 1.1
-adds it as a functional ECO on release 1.0's routed database.
+has it.
 
 A step takes three consecutive idle clocks of its RAM. The first reads the word, which
 arrives through the RAM wrapper's output register two clocks later, and the third tests
@@ -466,7 +466,7 @@ test set the mean pending in the same clock in which the abandon cleared it, the
 and the mean was divided in idle and reported about 40 clocks into the next frame. We
 hold the RTL to be wrong and the interface specification right, because the written rule
 was the intent and the exception came from two assignments to one register in one clock,
-not from a decision. Release 1.1's ECO patch lets the abandon win, which moves the
+not from a decision. From release 1.1 the abandon wins, which moves the
 boundary of the rule by one clock and changes nothing else. The mean is status only and
 feeds no curve. A host that sees SHORT_BLANK or LINK_LATE must allow that LAST_MEAN can
 belong to an earlier frame than LAST_MAX and OWN_CUT, under either release.
@@ -710,9 +710,17 @@ the mean arrival as their target.
 ``ring_clk`` enters on the south edge and drives a small tree with the same cell list.
 Its insertion delay and skew have no target beyond sign-off's, since its period is 10 ns.
 
+The builder spreads its branch points on a grid over the whole core, and those that
+fall on the macro row are pushed to the nearest free site, far from the leaves at the
+west edge. The tree stage therefore moves each branch buffer to the centre of its loads,
+the deepest first, and gives each SRAM clock pin a BUFx12f of its own at the pin, fed
+from the nearest branch buffer above the register leaves.
+
 The project's clock script reports insertion delay and skew of the routed design at
-every corner, over registers and macro clock pins, and the distance of each port
-register from the mean arrival.
+every corner, over register and macro clock pins, with the constraints' 5% derates and
+the common path removed. Insertion delay is the latest late arrival. Skew is the
+largest late arrival at one sink less the early arrival at another, less the late minus
+early arrival at the pin where their paths split, over every pair of sinks.
 
 Power grid and IR drop
 ======================
@@ -811,9 +819,10 @@ libs           restricted Liberty files, derived from the kit by removing cells
 synth          Yosys on the restricted libraries, flat
 floorplan      outline, macros, taps, pins; power grid in a stage of its own (pdn)
 place          scan replacement, global placement, scan stitching by location, repair, legalizing
-cts            clock tree of drive-4 and larger SLVT buffers; each SRAM gets a leaf buffer of its
-               own at its clock pins, fed from the net above the nearest register leaf; then the
-               constraints again with the tree built, setup repair and hold repair (10 ps margin)
+cts            clock tree of drive-4 and larger SLVT buffers; each branch buffer moved to the
+               centre of its loads; each SRAM clock pin gets a BUFx12f of its own, fed from the
+               nearest branch buffer above the register leaves; then the constraints again with
+               the tree built, setup repair and hold repair (10 ps margin)
 grt            global route without overflow, repair on its parasitics (hold margin 15 ps)
 route          detailed route, then LVT and SLVT fillers and decaps
 eco            extraction of the routed wires; clock-pin slew at TT and hold at every corner;
@@ -837,11 +846,18 @@ the flow has no antenna repair and sign-off's antenna check has nothing to judge
 Functional ECO
 ==============
 
-A functional change after release 1.0 goes into the routed database of 1.0 as a
-functional ECO, and the result is release 1.1. The RTL, bench, constraints and flow
-scripts of 1.0 stay as they are, so that ``make`` still rebuilds the routed database of
-1.0 exactly. The change itself lives in ``eco/``, and the ECO's own stages start from
-``build/itm/6_final.odb`` and write everything under ``build/eco1/``.
+Functional ECO 1 put the frame-tag scrub and the LAST_MEAN correction into the routed
+database of release 1.0 as a netlist patch. Its route held every start wire, and the
+router then left corner-spacing and end-of-line errors between new and held wires
+(record e06), so it was never signed off. Release 1.1 takes the same RTL change, with
+three defects mended after it (record d01), through a new run of the whole flow.
+
+ECO 1's patches (``eco/``), stages (``flow/eco1.mk`` and the ``flow/eco1_*`` scripts) and
+sign-off configuration (``signoff/itm_eco1.toml``) stay in the tree, outside the build
+and CI. They apply to release 1.0's RTL and run at commit 795d184, where the RTL, bench,
+constraints and flow scripts of 1.0 stood unchanged, so that ``make`` rebuilt the routed
+database of 1.0 exactly. There the ECO's stages start from ``build/itm/6_final.odb`` and
+write everything under ``build/eco1/``, as this section describes.
 
 No tool works out a functional patch for us, so the patch is written by hand as the RTL
 of the changed logic alone, next to the RTL patch that the bench and the equivalence
@@ -943,8 +959,8 @@ target            content
 ``eco1-gds``
 ================  ==================================================================================
 
-``make eco1`` runs them all. The ECO is not part of CI, since it starts from a routed
-database. Its sign-off configuration, ``signoff/itm_eco1.toml``, has the limits of 1.0,
+At commit 795d184 ``make eco1`` runs them all. The ECO was not part of CI, since it
+starts from a routed database. Its sign-off configuration, ``signoff/itm_eco1.toml``, has the limits of 1.0,
 a ``[frozen]`` table against ``build/itm/6_final.odb`` and goals on the cells that the
 ECO adds and the nets that it routes again.
 
