@@ -9,7 +9,7 @@ on the revised plan found four more cases. A third round on the architecture cha
 commit and reload rules, linked mode, the line-period limit and refused frames) found
 eight more, and checking the counter widths of that round against the RTL found one more. A
 fourth round, on the frame-tag scrub and the LAST_MEAN rule of release 1.1, was held on
-the changed specification and interface specification before the ECO's RTL patch was
+the changed specification and interface specification before the RTL change was
 written, by a reviewer who had only those and the requirements, and found eleven cases.
 Every fix below is written into the specification and the interface specification. In the
 first two rounds the last column names the test or run that covers each case, and in the
@@ -283,11 +283,10 @@ Third round
      - medium
      - Release 1.0: none in the RTL, and the host must have every word cleared after such
        a pause, for example by a pixel reset. Release 1.1: the frame-tag scrub of the
-       specification, added as a functional ECO (fourth round, rows 30 to 40).
-     - Release 1.0: open, stated in the interface specification, Known limitations.
-       Release 1.1: ``test=long_pause`` (both causes, more than 256 accepted frames
-       without a phase 1, checked against the model), which fails on release 1.0's RTL
-       and on the planted fault ``scrub_off``.
+       specification in the RTL (fourth round, rows 30 to 40).
+     - Closed in release 1.1 by ``test=long_pause`` (both causes, more than 256 accepted
+       frames without a phase 1, checked against the model), which fails on release
+       1.0's RTL and on the planted fault ``scrub_off``.
    * - 26
      - A ring reset that outlasts a pixel reset leaves the post-reset window without its
        reload, while the interface specification said that the reload always arrives
@@ -352,8 +351,8 @@ Fourth round: frame-tag scrub
      - A pixel at the input in clock c writes in c + 4, and the register file is idle
        from c + 5 at the earliest. A bound assertion checks that no scrub write follows
        another write of the same word since the step's read.
-     - specification, Frame-tag scrub. The scrub assertion, bound in from the bench in all
-       eleven runs of ``make eco1-bench-checks``, and ``test=scrub`` (pixels of one bin at
+     - specification, Frame-tag scrub. The scrub assertion, bound in from the bench in every
+       run of ``make bench-checks``, and ``test=scrub`` (pixels of one bin at
        every phase of a step).
    * - 32
      - Linked fetches and partner stores were not in the idle rule. A step between a
@@ -373,8 +372,8 @@ Fourth round: frame-tag scrub
        word's age and that phase 2 reads only words of phase 1 in the same build. Only the
        tag is defined.
      - specification, Frame-tag scrub. The four-state reset check
-       (``scripts/reset_x_check.sh``) passed on the patched RTL. On the ECO's routed
-       netlist it waits for a routed database (``make eco1-reset-x-gates``).
+       (``scripts/reset_x_check.sh``) passes on the RTL and on the routed netlist
+       (``make reset-x reset-x-gates``).
    * - 34
      - The interface specification credited the bound to the horizontal blanking, which
        gives the zone RAM at most one step a line and none in a one-line frame.
@@ -419,8 +418,8 @@ Fourth round: frame-tag scrub
      - The state at release and review row 25 still called the tag wrap open, and the
        change was described as an RTL edit although it is an ECO patch.
      - low
-     - The change is described as release 1.1's ECO patch, row 25 names its fix and
-       cover, and the state at release follows release 1.1.
+     - Row 25 names its fix and cover, and the state at release follows release 1.1,
+       whose RTL holds the change.
      - specification, Frame-tag scrub and State at release
    * - 40
      - Nothing at the pins showed the scrub working, since it becomes visible only after
