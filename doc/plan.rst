@@ -1048,62 +1048,52 @@ covers each known hazard.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 0f47125, the source of the first full run to GDS. From there
-on, an RTL change needs a reason from a report, a review finding or a failing test, and
-its commit message gives it.
+The RTL of release 1.0 was frozen at commit 0f47125, the source of the first full run to
+GDS. That of release 1.1 is commit e8f523f, which adds the frame-tag scrub and the
+LAST_MEAN rule and mends the three defects of record d01. An RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message gives it.
 
 State at release
 ================
 
-Release 1.0 is signed off. Run r13, a whole ``make signoff`` and ``make handoff`` from a
-clean checkout of commit 7d3944f, ended with SIGNOFF PASS under the release bars (31
-checks, both modes, every corner, nothing open), and every one of the project's own
-checks in ``make signoff`` passed, the check of the timing models and the abstract
-against the routed block among them. The pending list was empty then. The main figures of r13
-are these:
+Release 1.1 is the block of run r15, a new run of the whole flow from a clean checkout
+of commit e8f523f, signed off by ``make signoff`` at commit eeb2fdd with the release bars
+(both modes, every corner, nothing open) and every one of the project's own checks.
+Release 1.0 (run r13, commit 7d3944f) is superseded, since its clock skew at SS with the
+derate is 85.0 ps (record c02). The main figures are these:
 
-========================================  ==================================  ==============
-figure                                    r13                                 limit
-========================================  ==================================  ==============
-setup slack, SS, extracted                +41.5 ps                            0
-hold slack, FF / TT / SS                  +2.0 / +16.6 / +25.5 ps             0
-``pix_clk`` insertion and skew at SS      271.6 ps and 64.3 ps                350 and 80 ps
-clock-pin slew at TT                      55.27 ps                            60 ps
-static IR drop, worst rail                1.67% (11.7 mV)                     3%
-power on the workload                     73.2 mW (estimate)                  none
-die area                                  39,280 um2                          39,300 um2
-cells placed                              64,494                              100,000
-routed netlist                            0 banned, 447 SLVT (0.7%)           0, 28% SLVT
-latency and pixel rate                    3,942 clocks, 0.987400              3,969, 0.9874
-========================================  ==================================  ==============
+========================================  ====================  ====================  ==============
+figure                                    1.1, r15              1.0, r13              limit
+========================================  ====================  ====================  ==============
+setup slack, SS, extracted                +33.6 ps              +41.5 ps              0
+hold slack, FF / TT / SS                  +6.6 / +19.7 /        +2.0 / +16.6 /        0
+                                          +21.8 ps              +25.5 ps
+``pix_clk`` insertion and skew at SS,     241.3 and 54.9 ps     285.2 and 85.0 ps     350 and 80 ps
+with the derate
+clock-pin slew at TT                      40.1 ps               55.27 ps              60 ps
+static IR drop, worst rail                1.68% (11.7 mV)       1.67% (11.7 mV)       3%
+power on the workload                     73.1 mW (estimate)    73.2 mW (estimate)    none
+die area                                  39,280 um2            39,280 um2            39,300 um2
+cells placed                              64,377                64,494                100,000
+latency and pixel rate                    3,942 clocks,         3,942 clocks,         3,969, 0.9874
+                                          0.987400              0.987400
+========================================  ====================  ====================  ==============
 
-The clock tree is the stock builder's from the southwest corner, not the planned trunk
-on M7. On placement parasitics the same tree read 424 ps of insertion and 126 ps of skew
-(r05), but on routed, extracted wires it meets both limits, so placement-stage clock
-figures are not used to judge the tree and the trunk was not built. The insertion and
-skew figures of the records up to r12 were taken without the extracted wires and are too
-low (record c01).
+The clock figures of 1.0 are those of the clock script as it now is, on a rebuild of
+1.0's database. The clock tree is the stock builder's from the southwest corner, with
+its branch buffers moved to the centre of their loads and a leaf buffer for each SRAM,
+not the planned trunk on M7.
 
 These items stay listed as known limitations:
 
-* The 8-bit frame tags wrap after 256 frames without a curve build (design review, row
-  25). Release 1.1 adds the frame-tag scrub above as a functional ECO on release 1.0's
-  routed database, and until it is released the interface specification's host rule
-  stands.
 * No clock gates are used. They are a power measure, and an ICG under a leaf buffer would
   have added 40 to 56 ps to an insertion budget that looked tight before routing. If the
   power figure calls for them, they will stand only at the roots of subtrees where one
   enable covers many registers (the word registers and the curve generator), behind a
   wrapper whose test enable is ``scan_en`` and whose enable includes the reset.
-* Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer, so
-  the margin is small.
-* In release 1.0 the histogram's read-and-write assertion can fire in an RTL simulation
-  from a random start before the reset has acted (seeds 7 and 15 of 24). Its enable is a
-  register. Release 1.1's bench binds in the forms qualified by the first reset, which
-  pass every random start (record e01). Sign-off's RTL runs start from zeros.
-* Mutants drawn with a second seed reach 25 of 30, one under the bar, while the default
-  draw passes with the main bench alone. Four survivors are proved to change no output
-  and eight are answered by arguments (record m02).
-* A ``vi_sof`` in the last clock of the scene-cut test makes release 1.0 report
-  LAST_MEAN, against the interface specification. The bench's ``test=last_mean`` shows
-  it (record e01), and release 1.1 corrects the RTL.
+* The histogram's and the RGB line buffer's assertions, qualified by the first reset,
+  are bound in from the bench, which passes every random start of record a01
+  (``make bench-seeds``). Sign-off's bench takes no ``bind``, and its RTL runs start
+  from zeros.
+* The pins are placed by the pin script in both releases, and 66 scan and output pins of
+  1.1 lie elsewhere along their edges than in 1.0.

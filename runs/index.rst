@@ -31,6 +31,8 @@ r14 release 1.0           28845f1   GDS, release PASS     +41.5      0.0        
 r14 release 1.1 (ECO 1)   28845f1   GDS, release FAIL     +19.4      0.0        +0.127     0         0       8,804.8        64,919
 e05 ECO 1, held route     28845f1   ECO route, markers    n/a        n/a        n/a        0         2       n/a            64,919
 e06 ECO 1, held chain     f78a60a   GDS, sign-off FAIL    +36.5      0.0        +1.036     0         57      8,805.0        64,919
+n01 RTL of 1.1, old tree  c535731   GDS, sign-off FAIL    +43.6      0.0        +7.985     0         0       8,969.0        65,950
+r15 release 1.1           eeb2fdd   GDS, release PASS     +33.6      0.0        +6.6       0         0       8,855.0        64,377
 ========================  ========  ====================  =========  =========  =========  ========  ======  =============  ======
 
 The records of the runs that decided something:
@@ -62,3 +64,6 @@ The records of the runs that decided something:
    e05_eco1_held_route
    e06_eco1_held_chain
    r14_release_run
+   c02_clock_derate
+   d01_defects
+   r15_release

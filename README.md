@@ -10,86 +10,80 @@ the fab's yield-approved cell list, with seven SRAM macros and about 60,000 cell
 
 ![Routed block](doc/layout.png)
 
-The routed block of r13, drawn from its GDS by `flow/image_routed.py` (`make records`):
+The routed block of release 1.1 (run r15), drawn from its GDS by `flow/image_routed.py`:
 the seven SRAM macros in grey along the north edge, the logic cells in sand and the
 signal wires in blue, with the supply straps and rails left out.
 
 The specification, the interface specification (ports, registers and protocols), the
 review table, with the test or run that covers each finding, and the integration notes
 for the SoC (pins, clock, resets, power, scan and views) are in `doc/`. Runs and
-their records are in `runs/`. The RTL is frozen at commit 0f47125.
+their records are in `runs/`. The RTL of release 1.1 is that of commit e8f523f.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7d3944f. Run r13, a whole `make signoff` and `make handoff` from a
-clean clone of that commit with an empty build folder and an empty HOME, ended with
-`SIGNOFF PASS itm: 31 passed` under the release bars (nothing open, the main bench alone
-for coverage and mutants, the figures held to runs/signoff.csv), in both modes at every
-corner, and every own check of `make signoff` passed (runs/r13_release.rst). It rebuilt
-the routed database of r12 byte for byte, its GDS differing only in the dates of its
-library and structure records, and the views it built equal the committed ones.
-At r13 `signoff/pending` was empty; its rows now are release 1.1's (below). Open are the
-known limitations below. The table gives the
-targets of the specification against the measured figure, all from r13.
+Release 1.1 is commit eeb2fdd. It adds the frame-tag scrub of the histogram and the
+zone RAM, which closes review row 25 (`test=long_pause`), and the LAST_MEAN rule for a
+`vi_sof` in the last clock of the scene-cut test. It mends three defects of that RTL:
+the configuration after a ring reset and a short pixel reset, the curve build of a
+frame whose line timer ends during the rewrite, and SHORT_BLANK and LINK_LATE set again
+by every event (record d01, bench run `test=defects`). The clock tree stage now places
+its branch buffers at the centre of their loads and gives each SRAM a leaf buffer of its
+own, and the clock script measures with the derate and the common path removed (record
+c02). The block was laid out by a new run of the whole flow.
 
-| target | limit | measured | check |
-|---|---|---|---|
-| pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | sign-off `bench`, `test=workload` |
-| latency, input to output | at most 3,969 clocks | 3,942 | sign-off `bench`, `test=workload` |
-| ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | `make model-check`, LINEAR_BITS 14 |
-| cells, planned about 50,000 | ceiling 100,000 | 60,632 synthesized, 64,494 placed | sign-off `size` |
-| outline of the frozen RTL | die at most 39,300 um2 | 279.234 x 140.670 um, 39,280 um2 | sign-off `goals` |
-| setup, every mode and corner, 0.952 ns | slack at least 0 | +41.5 ps, extracted (SRAM paths on typical views) | sign-off `slack` |
-| hold, every mode and corner | slack at least 0 | +2.0 ps at FF, +16.6 at TT, +25.5 at SS | sign-off `slack` |
-| clock-pin slew at TT | at most 60 ps | 55.27 ps on the worst pin | sign-off `clocks` |
-| electrical (slew, capacitance) | Liberty limits | pass | sign-off `electrical` |
-| routing rules, LVS | clean | pass, 0 router markers | sign-off `routing`, `lvs` |
-| DRC of the GDS | clean | pass | sign-off `drc` |
-| gate-level simulation, synthesized and routed netlists | every run passes | 16 of 16, from three random starts and all ones | sign-off `gatesim` |
-| coverage, main bench alone | 90% of lines and branches | 99.7% and 98.4% | sign-off `coverage` |
-| mutants, main bench alone | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
-| planted faults of the review's hazards | every one caught | 6 of 6 | sign-off `faults` |
-| power on the workload | budget | 73.2 mW (estimate, macros at their budgets) | sign-off `power` |
-| insertion delay of `pix_clk` | at most 350 ps | 271.6 ps at SS, extracted | `make clock-check` |
-| clock skew of `pix_clk` | at most 80 ps | 64.3 ps at SS, extracted | `make clock-check` |
-| static IR drop | at most 3% per rail | 1.67% worst (estimate, macros at their budgets) | sign-off `ir` |
-| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (447 cells) in the routed netlist | `make audit-final` |
-| outline, starting utilization | 2:1, 53% | 277.074 x 138.510 um core, 52.8% at the start, 54.8% placed | `make check-floorplan` |
-| scan chains | 16 + 1, flushed | 17 chains of 525 to 526 and 467 flops, flush passes | `make scan-flush` on the routed netlist |
-| no control output unknown after reset | none | none, RTL and routed netlist | `make reset-x reset-x-gates` |
-| timing models and abstract against the routed block | within 1 ps, pins equal | 278 arcs a corner within 0.31 ps, 133 pins equal | `make handoff-check` |
+Run r15 built a fresh clone of commit e8f523f with an empty build folder and an empty HOME
+(`make gds`, `make handoff` and a sign-off run with `--record`), fast-forwarded it to
+commit eeb2fdd, which changed only documents, records, the committed views and the
+pictures, and ran `make signoff` there, which rebuilt nothing. It ended with `SIGNOFF PASS itm: 31
+passed` under the release bars (nothing open, the main bench alone for coverage and
+mutants, the figures held to `runs/signoff.csv`), in both modes at every corner, and with
+`make signoff: every step passed` for every own check (runs/r15_release.rst).
+`signoff/pending` is empty. The table gives the targets of the specification against
+the measured figures of r15, with those of release 1.0 (r13) beside them.
 
-## Release 1.1, functional ECO 1, in progress
+| target | limit | 1.1, r15 | 1.0, r13 | check |
+|---|---|---|---|---|
+| pixel rate (output pixels per clock over whole lines) | at least 0.9874 | 0.987400 | 0.987400 | sign-off `bench`, `test=workload` |
+| latency, input to output | at most 3,969 clocks | 3,942 | 3,942 | sign-off `bench`, `test=workload` |
+| ΔE ITP against the floating-point model | max 1.0, mean 0.3 | max 0.465, mean 0.095 | the same | `make model-check`, LINEAR_BITS 14 |
+| cells, planned about 50,000 | ceiling 100,000 | 61,396 synthesized, 64,377 placed | 60,632, 64,494 | sign-off `size` |
+| outline of the frozen RTL | die at most 39,300 um2 | 279.234 x 140.670 um, 39,280 um2 | the same | sign-off `goals` |
+| setup, every mode and corner, 0.952 ns | slack at least 0 | +33.6 ps, extracted (SRAM paths on typical views) | +41.5 ps | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +6.6 ps at FF, +19.7 at TT, +21.8 at SS | +2.0, +16.6, +25.5 | sign-off `slack` |
+| clock-pin slew at TT | at most 60 ps | 40.1 ps on the worst pin | 55.27 ps | sign-off `clocks` |
+| electrical (slew, capacitance) | Liberty limits | pass | pass | sign-off `electrical` |
+| routing rules, LVS | clean | pass, 0 router markers | pass | sign-off `routing`, `lvs` |
+| DRC of the GDS | clean | pass | pass | sign-off `drc` |
+| gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24, the twelve runs on both netlists from three random starts and all ones | 16 of 16 | sign-off `gatesim` |
+| coverage, main bench alone | 90% of lines and branches | 99.7% and 98.4% | 99.7% and 98.4% | sign-off `coverage` |
+| mutants, main bench alone | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| planted faults of the review's hazards | every one caught | 10 of 10 | 6 of 6 | sign-off `faults` |
+| power on the workload | budget | 73.1 mW (estimate, macros at their budgets) | 73.2 mW | sign-off `power` |
+| insertion delay of `pix_clk`, with the derate | at most 350 ps | 241.3 ps at SS, extracted | 285.2 ps (record c02) | `make clock-check` |
+| clock skew of `pix_clk`, with the derate, common path removed | at most 80 ps | 54.9 ps at SS | 85.0 ps (record c02) | `make clock-check` |
+| static IR drop | at most 3% per rail | 1.68% worst (estimate, macros at their budgets) | 1.67% | sign-off `ir` |
+| banned cells, SLVT share | 0, at most 28% | 0 banned, 0.7% SLVT (434 cells) in the routed netlist | 0, 0.7% | `make audit-final` |
+| outline, starting utilization | 2:1, 53% | 277.074 x 138.510 um core, 52.9% at the start, 55.2% placed | 52.8%, 54.8% placed | `make check-floorplan` |
+| scan chains | 16 + 1, flushed | 17 chains of 527 to 528 and 467 flops, flush passes | 17 chains, flush passes | `make scan-flush` on the routed netlist |
+| no control output unknown after reset | none | none, RTL and routed netlist | none | `make reset-x reset-x-gates` |
+| timing models and abstract against the routed block | within 1 ps, pins equal | 278 arcs a corner within 0.30 ps, 133 pins equal | 278 arcs within 0.31 ps, 133 pins | `make handoff-check` |
 
-Release 1.1 closes review row 25, the frame-tag wrap, with a scrub in the histogram and
-the zone RAM, and corrects the LAST_MEAN report for a `vi_sof` in the last clock of the
-scene-cut test (specification, Frame-tag scrub and Statistics and curve generator). It
-goes in as a functional ECO on release 1.0's routed database: rtl/, tb/, constraints/
-and the flow scripts of 1.0 stay as they are, so `make` still rebuilds 1.0, and the
-change lives in `eco/` as RTL, bench and model patches, a netlist patch and its sites.
-`make eco1` runs the ECO's stages from `build/itm/6_final.odb` into `build/eco1/`
-(specification, Functional ECO), and `signoff/itm_eco1.toml` signs it off. It is not
-released: its sign-off fails on the router's rules and the DRC (record e06), which stand
-in `signoff/pending` with their figures and cause.
+Release 1.0's own figures are those of its release run r13 at commit 7d3944f, except
+its clock figures, which the clock script as it now is gives on a rebuild of 1.0's
+database (record c02). With the derate, 1.0's skew at SS is over the limit, so release
+1.0 is superseded by 1.1.
 
-| part | state | record |
-|---|---|---|
-| specification, interface specification, review round four (rows 30 to 40) | written before the RTL patch | `doc/` |
-| RTL patch, model patch, bench runs `long_pause`, `scrub`, `last_mean` | every run passes on the patched copy; `long_pause` and `last_mean` fail on 1.0's RTL; the statistics unit bench's seven runs pass on the patched RTL (`make eco1-stats-unit`, in CI) | runs/e01_long_pause.rst |
-| sign-off function groups of `itm_eco1` (lock, design, bench, coverage, mutants) | pass, in CI | `make ci` |
-| netlist patch, 370 cells with 19 flops, 45 pins intercepted | proved against the resynthesized patched RTL on 10,235 points by `eco/netlist/prove.sh`; sign-off's `equiv` passes on the routed ECO (e06) | runs/e03_eco1_route.rst, runs/e06_eco1_held_chain.rst |
-| insertion and placement | 2 start cells removed, no start cell moved; the new cells in 5 um squares under 40% full | runs/e04_eco1_route.rst |
-| detailed route | every start wire held: the new and changed nets are routed in a session from DEF with the other nets' wires as special wires; new cells that overlap a held wire, or lie at a marker, move before a further attempt; each route ended clean at its second attempt, and no start net was freed. The router does not check corner spacing and end-of-line rules against the held wires | runs/e06_eco1_held_chain.rst |
-| repair, hold and the block's ECO stage | 54 site buffers, 3 repair buffers; the site buffer on a luma line-buffer hold path sized up (`eco1-hold`); one clock leaf given its LVT twin for hold | runs/e06_eco1_held_chain.rst |
-| sign-off of `itm_eco1` | SIGNOFF FAIL: 29 checks pass (frozen, equiv, rtl, gatesim, slack, lvs, grid, ir, goals with 532 nets routed again against 538, and the rest); `routing` fails with 57 corner-spacing and end-of-line markers and `drc` with 26 corner-to-corner errors, all between new and held wires | runs/e06_eco1_held_chain.rst |
-| own checks on the ECO's database | cell audit, clock tree (SS insertion 271.9 ps, skew 64.6 ps), scan flush with chain 15 at 545 flops, four-state reset, hand-off checks: all pass | runs/e06_eco1_held_chain.rst |
-| views of 1.1 | `views/eco1/`, from the database of e06, held by sign-off's `rebuilt` | `make eco1-handoff` |
-| release run from a clean checkout | none of the database of e06; r14 (clean clone of 28845f1) signed off 1.0 again and failed 1.1 on the goal on nets routed again, with the whole block routed again | runs/r14_release_run.rst |
+## Release 1.0 and functional ECO 1
 
-The rows from the route on come from one integration checkout, stage by stage, and its
-sign-off run with `--record` (record e06, figures in `runs/signoff.csv`); the layout is
-in `doc/layout_eco1.png`. There, setup at SS passes by 36.5 ps and hold at FF by 1.0 ps,
-from a luma line-buffer flop into a zone-statistics flop (`runs/e06_paths.txt`).
+Release 1.0 is commit 7d3944f (run r13, `runs/r13_release.rst`). Functional ECO 1 was to
+bring the scrub and the LAST_MEAN rule into 1.0's routed database as a netlist patch. Its
+route held every start wire and left 57 router markers and 26 DRC errors between new and
+held wires, so it was never signed off (record e06). Release 1.1 takes the same RTL
+change through the new run instead. ECO 1's patches (`eco/`), stages (`flow/eco1.mk`,
+`flow/eco1_*.tcl`, `flow/eco1_held.sh`, `tests/eco1_bench.mk`), sign-off configuration
+(`signoff/itm_eco1.toml`) and views (`views/eco1/`) stay in the tree outside the build and
+CI. They apply to release 1.0's RTL and run at commit 795d184 (`make eco1` there, from
+`build/itm/6_final.odb` into `build/eco1/`).
 
 ## Views
 
@@ -109,42 +103,26 @@ describe each one.
 | models, abstract and constraints against the routed block | `check/` | no | `make handoff-check` |
 
 Sign-off's `rebuilt` check holds the committed LEF and Liberty files equal to the ones
-just built in every whole sign-off run. `make eco1-handoff` builds the same views from the
-ECO's database into `build/handoff_eco1/`; those of release 1.1 are committed in
-`views/eco1/`, and `signoff/itm_eco1.toml` holds them alike.
+just built in every whole sign-off run. The committed views are those of release 1.1.
+Against 1.0's, the die, the core, the pin names and their edges are the same, and 66 of
+the scan and output pins lie elsewhere along their edges (integration notes).
 
 ## Known limitations
 
-* The 8-bit frame tags of the histogram and the zone statistics can wrap after 256
-  frames without a curve build (design review table, row 25). Functional ECO 1 (release
-  1.1, below) adds the frame-tag scrub that fixes it, and release 1.0 keeps the host rule
-  of the interface specification.
-* Release 1.1 is not signed off. Its route holds every start wire, so it routes again only
-  the nets that the ECO needs (532, goal 538), but the router then checks its new wires
-  against the held ones as special wires, and 57 corner-spacing and end-of-line markers
-  and 26 DRC errors remain between them (record e06). A route again of the ECO's nets at
-  those markers in a session of the database (`make eco1-drc`, not in the chain) stopped
-  on a start scan-enable pin without an access point. Its hold at FF passes by 1.0 ps.
 * The LEF abstract obstructs M1 to M8, since M8 carries the block's own supply mesh under
   the M9 pins.
-* Mutants drawn with `--seed 2` reach 25 of 30, one under the bar, with the main bench
-  alone as with both benches; the default draw passes. Four survivors of the two draws
-  are proved to change no output (`make equiv-mutants`), and the other eight are answered
-  by written arguments in runs/m02_mutants.rst.
-* A `vi_sof` at T + 286 clocks after the last `vi_sol`, which reaches the generator in the
-  last clock of the scene-cut test, makes release 1.0 report LAST_MEAN, which the
-  interface specification does not. The bench's `test=last_mean` shows it
-  (runs/e01_long_pause.rst), and ECO 1 corrects the RTL.
+* The pins of 1.1 are placed by the flow's pin script, as in 1.0, and were not held to
+  1.0's places, so the SoC takes the new abstract.
 * No clock gates are used.
-* Hold at FF passes by 2.0 ps, and only after the ECO's swap of one clock leaf buffer
-  (runs/r10_signoff_pass.rst), so the margin is small.
-* In release 1.0 the histogram's read-and-write assertion, enabled by a reset that is
-  itself a register, can fire in an RTL simulation from a random start before the reset
-  has acted (seeds 7 and 15 of 24); sign-off's RTL runs start from zeros
-  (runs/a01_histogram_assertion.rst). ECO 1 moves it and the RGB line buffer's assertion
-  into the bench in their form qualified by the first reset, bound in from outside, and
-  all 24 random starts pass (`make eco1-bench-seeds`). Sign-off's bench check takes no
-  `bind`, so these run from `make eco1-bench-checks` and not in sign-off's own runs.
+* The histogram's and the RGB line buffer's assertions qualified by the first reset are
+  bound in from the bench (`make bench-checks`, every run, and `make bench-seeds`, from 24
+  random starts), since sign-off's bench check takes no `bind`, so they do not run in
+  sign-off's own runs.
+* The plan's M7 clock trunk was not built. The west half of the tree reaches its last
+  branch level 17 to 20 ps after the east (record c02).
+* The overlap cases of `test=defects` use grey frames, so they check no pixel of a frame
+  that meets a rewrite, and the model's linked-mode status windows are still wide, so the
+  HIST_READY bound of the short linked frame is checked loosely (record d01).
 
 ## Building and testing
 
@@ -181,7 +159,8 @@ cell audit sees the netlist before any swap to SLVT, and the SLVT share is held 
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, builds the hand-off
 views, and runs the sign-off command with the release bars and the project's own
-scripts. It takes about two hours. The abstract and the timing models are committed in
+scripts. In r15 the flow to GDS took 35 minutes on 12 threads and the sign-off run with
+the own checks 23 minutes. The abstract and the timing models are committed in
 `views/`, and the integration notes in `doc/` describe every view.
 
 | target | what it does |
