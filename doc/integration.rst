@@ -10,10 +10,13 @@ M7. M8 and M9 carry only the block's own supply, and its M9 straps are the VDD a
 pins. What the ports and registers do is specified in the interface specification, and
 the function behind them in the specification.
 
-Measured figures are from run r13, the release run of 1.0: a whole ``make signoff`` and
-``make handoff`` from a clean checkout of commit 7d3944f that ended in SIGNOFF PASS under
-the release bars. Every table that holds such figures names r13 in its header. The
-routed database of r13 is byte for byte that of r12.
+Measured figures are from run r15, the release run of 1.1. A clean clone of the
+repository was built at commit e8f523f (``make gds``, ``make handoff`` and a sign-off run
+with ``--record``) and then brought forward to commit eeb2fdd, which changed only
+documents, records, views and pictures. There a whole ``make signoff`` ran on the same
+database and ended with every step passed: SIGNOFF PASS under the release bars, the
+project's own checks and the checks of the views. Every table that holds such figures
+names r15 in its header. Figures of release 1.0 are from its release run, r13.
 
 Outline and pins
 ================
@@ -29,16 +32,17 @@ left them, so the LEF abstract or the routed DEF gives each pin's own position. 
 table gives the ranges along each edge, measured from the southwest corner of the die.
 
 =====  =====  ==========================================  =======================
-edge   layer  ports                                       position in r13 (um)
+edge   layer  ports                                       position in r15 (um)
 =====  =====  ==========================================  =======================
 west   M4     ``pix_clk``                                 y = 4.62
 west   M4     ``pix_rst_n``                               y = 4.86
 west   M4     ``vi_valid``, ``vi_sol``, ``vi_sof``,       y = 45.90 to 53.58
               ``vi_r``, ``vi_g``, ``vi_b``
-east   M4     ``vo_valid``, ``vo_r``, ``vo_g``, ``vo_b``  y = 6.06 to 18.06
+east   M4     ``vo_valid``, ``vo_r``, ``vo_g``, ``vo_b``  y = 8.22 to 17.34
 east   M4     ``vo_sof``, ``vo_sol``                      y = 53.34 and 53.58
-south  M5     ``scan_en``, ``scan_in[16:0]``              x = 5.10 to 9.18
-south  M5     ``scan_out[16:0]``                          x = 23.82 to 139.50,
+south  M5     ``scan_en``, ``scan_in[16:0]``              x = 5.10 to 9.42
+south  M5     ``scan_out[16:0]``                          x = 6.30 (``scan_out[3]``)
+                                                          and 11.58 to 139.50,
                                                           spread
 south  M5     ``ring_in_*``, ``ring_out_*``,              x = 140.70 to 145.50
               ``ring_rst_n``
@@ -47,37 +51,52 @@ top    M9     VDD, VSS                                    13 straps each, see
                                                           Supply and IR drop
 =====  =====  ==========================================  =======================
 
+In 1.1, 66 pins lie elsewhere along their edges than in 1.0: the 37 pins of
+``vo_valid``, ``vo_r``, ``vo_g`` and ``vo_b``, ``scan_en`` with 11 of the ``scan_in``
+bits, and all 17 ``scan_out`` bits. ``scan_out[3]`` now sits among the scan inputs. Every
+pin keeps its name, layer, shape and edge, and the other 65 signal pins and the supply
+straps keep their places.
+
 Clocks
 ======
 
 ``pix_clk`` enters on the west edge 4.62 um above the southwest corner. The stock clock
-tree builder grows its tree from that pin with SLVT buffers of drive 4 to 12 and no clock
-gates, and the ECO makes one leaf buffer LVT. The tree reaches 8,436 sinks, which are
-every register of the pixel domain and the clock pins of the seven SRAMs. ``ring_clk``
-enters on the south edge at x = 145.74 um and drives a small tree of its own. The two
-clocks are asynchronous to each other.
+tree builder grows its tree from that pin with SLVT buffers (BUFx8 and BUFx12f) and no
+clock gates. The tree stage then moves each branch buffer to the centre of its loads (46
+of them in r15) and gives each SRAM clock pin a BUFx12f of its own, fed from the nearest
+branch buffer above the register leaves. In r15 the ECO stage found nothing to mend, so
+no clock buffer was changed after the route. The tree reaches 8,449 sinks, which are
+every register of the pixel domain and the eight clock pins of the seven SRAMs (the
+histogram register file has two). ``ring_clk`` enters on the south edge at x = 145.74 um
+and drives a small tree of its own. The two clocks are asynchronous to each other.
 
 The SoC's clock tree treats the ``pix_clk`` pin as a sink with the insertion delay
 below. The Liberty models carry it as their minimum and maximum clock-tree paths, taken
-with a sharp edge at the pin. The project's clock script (``make clock-check``) times the
-same tree with a BUFx4 driving the pin, which adds about 20 ps, and sign-off's
-``timing`` check gives the mean arrival at the registers, with its derates, from which
-the port budgets count. All are on the extracted wires of r13. The figures are for the
-rising edge.
+with a sharp edge at the pin and without derates. The project's clock script (``make
+clock-check``) times the same tree with a BUFx4 driving the pin and with the 5% early and
+late derates of the constraints. It gives the earliest early arrival and the latest late
+arrival, which is the insertion delay, and the skew as the largest late arrival at one
+sink less the early arrival at another, with the common path of the two removed.
+Sign-off's ``clocks`` check gives the mean arrival at the registers, with its derates,
+from which the port budgets count. All are on the extracted wires of r15. The figures are
+for the rising edge.
 
 =======  ===================  ====================  ===========  ================
-corner   model, r13           clock script, r13     skew, r13    mean arrival,
-                                                                 r13 sign-off
+corner   model, r15           clock script, r15     skew, r15    mean arrival,
+                                                                 r15 sign-off
 =======  ===================  ====================  ===========  ================
-SS       180.5 to 252.7 ps    207.3 to 271.6 ps     64.3 ps      220.4 ps
-TT       146.4 to 208.0 ps    163.8 to 218.9 ps     55.1 ps      175.4 ps
-FF       128.6 to 189.1 ps    141.2 to 196.4 ps     55.2 ps      152.1 ps
+SS       162.2 to 212.9 ps    170.0 to 241.3 ps     54.9 ps      209.0 ps
+TT       132.2 to 171.3 ps    135.3 to 190.7 ps     42.8 ps      164.6 ps
+FF       116.6 to 149.7 ps    117.2 to 164.5 ps     37.3 ps      141.3 ps
 limit                         latest 350 ps         80 ps
 =======  ===================  ====================  ===========  ================
 
-The clock script's figures include the SRAM clock pins. Before its correction it timed the
-tree without the wire parasitics that it had extracted, and gave 161.4 ps and 32.1 ps at
-SS for the same database (run record *c01*).
+The clock script's figures include the SRAM clock pins. The BUFx4 and the late derate
+put its latest arrival 15 to 28 ps after the model's maximum. Until release 1.1 the
+script timed the tree without derates, which gave 271.6 ps and 64.3 ps at SS for 1.0 in
+r13. Timed as now, 1.0's tree has 285.2 ps of insertion and 85.0 ps of skew at SS, over
+the limit, which is why the tree stage of 1.1 places its buffers as above (run record
+*c02*).
 
 Port timing
 -----------
@@ -87,9 +106,10 @@ registers, not from the clock pin. The input budget of 380 ps on ``vi_*``, for e
 is the time from that mean arrival to the data at the pin, and the minimum delay of 0
 means the data must not change before it. The SoC's registers that drive or capture
 block ports must therefore be balanced against the mean arrival above, not against the
-arrival of the edge at the ``pix_clk`` pin. Sign-off holds the registers on
-port paths within 47.6 ps (5% of the period) of the mean arrival at every corner, and
-measured 27.1 ps in r13.
+arrival of the edge at the ``pix_clk`` pin. Sign-off holds the registers on port paths
+of ``pix_clk`` within 47.6 ps (5% of the period) of the mean arrival at every corner, and
+those of ``ring_clk`` within 500 ps. In r15 the 105 port registers of ``pix_clk`` lie
+within 13.6 ps of their mean (at SS), and the 22 of ``ring_clk`` within 16.2 ps.
 
 The budgets also assume that a BUFx4 (BUFx4_ASAP7_75t_L) drives every input and that
 every output drives 4 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold on
@@ -106,7 +126,10 @@ already synchronized to its own clock, and each has its port's budget (``pix_rst
 that of the video input). The synchronizers of the three clock-domain crossings have no
 reset, so at power-up both resets must be asserted together for at least 4 ring clocks
 (40 ns), with both clocks running. The testbench refuses a case with shorter power-up
-resets.
+resets. A four-state simulation from an uninitialized block (``make reset-x
+reset-x-gates``) finds every ``vo_*`` output, ``ring_out_valid`` and ``ring_out_start``
+known from 4 clocks after both resets, on the RTL and on the routed netlist. In r15 it
+passed over 2,500 pixel and 236 ring clocks.
 
 After that, either reset may be asserted alone at any time:
 
@@ -198,8 +221,9 @@ interval                              minimum                                   
 horizontal blanking                   16 clocks (T at least W + 16)                 49 clocks
 vertical blanking, from the last      max(2,000, 2T) clocks                         7,778 clocks
 valid pixel to the next ``vi_sof``                                                  (two lines)
-vertical blanking, linked mode        T - W + 300 clocks, plus the host's           about 61,000
-                                      exchange, plus 1,000 clocks                   clocks (16 lines)
+vertical blanking, linked mode        T - W + 290 clocks, plus the host's           about 61,000
+                                      exchange, plus 1,000 clocks, and at least     clocks (16 lines)
+                                      T + D + 533 clocks (D = 53)
 first ``vi_sof`` after a pixel reset  1,024 clocks after the first clock that       1,024 clocks
                                       samples ``pix_rst_n`` high
 ====================================  ============================================  ===================
@@ -222,14 +246,14 @@ The SRAM power rests on those figures alone, so sign-off marks the power and the
 as estimates.
 
 ======================================  ============
-part                                    power in r13
+part                                    power in r15
 ======================================  ============
-clock tree                              5.9 mW
+clock tree                              5.7 mW
 flip-flops                              14.1 mW
-other logic                             9.1 mW
+other logic                             9.2 mW
 SRAMs by the kit's Liberty              23.6 mW
 SRAM budgets                            20.5 mW
-total (leakage 1.0 mW of it)            73.2 mW
+total (leakage 1.0 mW of it)            73.1 mW
 ======================================  ============
 
 Supply and IR drop
@@ -247,9 +271,9 @@ supply to those pins comes on top and is not part of this budget. Sign-off measu
 drop at the power above, fed ideally at the 13 pin straps of each net:
 
 =====  ================  ==============================================  ======
-net    drop in r13       worst place                                     limit
+net    drop in r15       worst place                                     limit
 =====  ================  ==============================================  ======
-VDD    11.7 mV (1.67%)   histogram register file, at (5.26, 122.93) um   3%
+VDD    11.7 mV (1.68%)   histogram register file, at (5.26, 122.93) um   3%
 VSS    11.4 mV (1.63%)   histogram register file, at (5.26, 122.54) um   3%
 =====  ================  ==============================================  ======
 
@@ -260,20 +284,20 @@ The flow inserts 17 scan chains: 16 on ``pix_clk`` and one on ``ring_clk``. No c
 crosses a clock domain, and the SRAMs are not scanned.
 
 ==========  ============  ============================================  ==================
-chains      clock         ports                                         length in r13
+chains      clock         ports                                         length in r15
 ==========  ============  ============================================  ==================
-0 to 15     ``pix_clk``   ``scan_in[15:0]``, ``scan_out[15:0]``         525 (chains 0, 5
-                                                                        and 10), 526
+0 to 15     ``pix_clk``   ``scan_in[15:0]``, ``scan_out[15:0]``         527 (chains 0 to
+                                                                        14), 528 (chain 15)
 16          ``ring_clk``  ``scan_in[16]``, ``scan_out[16]``             467
 ==========  ============  ============================================  ==================
 
-That is 8,880 scan flip-flops. In the shift mode ``scan_en`` is 1 and both clocks run at
+That is 8,900 scan flip-flops. In the shift mode ``scan_en`` is 1 and both clocks run at
 100 MHz, with 5 ns budgets on the scan ports each way. In the functional mode
 ``scan_en`` is 0, and ``scan_out`` toggles with the last register of each chain and
 carries no meaning. ``scan_en`` is a constant in both modes' constraints, so its changes
 are not timed and must settle before the clock edge that uses them. The block comes with
 no test patterns. Its chains are checked by a shift simulation through every chain of
-the routed netlist (``make scan-flush``), which passed in r13.
+the routed netlist (``make scan-flush``), which passed in r15 (17 chains, 592 clocks).
 
 Views
 =====
@@ -305,7 +329,10 @@ file                      content
 The sessions that write them are ``flow/handoff_abstract.tcl`` (LEF and netlist),
 ``flow/eco_extract.tcl`` (parasitics, as in the ECO stage), ``flow/handoff_model.tcl``
 (one timing model a session) and ``flow/handoff_constraints.tcl`` (constraints, one mode
-and corner a session). Their logs are in ``build/handoff/logs/``.
+and corner a session). Their logs are in ``build/handoff/logs/``. The views of 1.1 were
+built by ``make handoff`` in r15, and the LEF and Liberty files among them are committed
+in ``views/``. The cell audit of r15's netlist found no banned cell and 434 SLVT cells
+(0.7%, limit 28%).
 
 Abstract
 ========
@@ -374,18 +401,19 @@ libraries. The clocks are propagated, so the arrival at the reference pin comes 
 netlist and its parasitics. Both modes use the same pins:
 
 ======  ============  =========================================================
-corner  clock         reference pin
+corner  clock         reference pin in r15
 ======  ============  =========================================================
-SS      ``pix_clk``   ``u_spatial.u_mask.denominator[9]$_DFF_P_/CLK``
-SS      ``ring_clk``  ``u_ring.u_regs.u_config.staging[125]$_SDFFCE_PN0P_/CLK``
-TT      ``pix_clk``   ``cfg[87]$_SDFFE_PN0P_/CLK``
-TT      ``ring_clk``  ``u_ring.u_regs.shadows[28]$_SDFFE_PN0P_/CLK``
-FF      ``pix_clk``   ``u_spatial.u_mask.middle_d[4][7]$_DFF_P_/CLK``
-FF      ``ring_clk``  ``u_ring.u_regs.u_config.staging[15]$_SDFFCE_PN0P_/CLK``
+SS      ``pix_clk``   ``u_spatial.u_mask.epsilon_81[14]$_DFF_P_/CLK``
+SS      ``ring_clk``  ``u_ring.u_regs.u_config.staging[19]$_SDFFCE_PN0P_/CLK``
+TT      ``pix_clk``   ``u_curve_generator.span_low[17]$_DFF_P_/CLK``
+TT      ``ring_clk``  ``u_ring.u_regs.u_config.staging[66]$_SDFFCE_PN1P_/CLK``
+FF      ``pix_clk``   ``u_expansion.gain_carry_4[7]$_DFF_P_/CLK``
+FF      ``ring_clk``  ``u_ring.u_regs.shadows[115]$_SDFFE_PN0P_/CLK``
 ======  ============  =========================================================
 
-These are the pins of the database of r13 (run record *h02*), the same that sign-off
-chose in r13.
+These are the pins of r15's database, the same that sign-off chose in r15. Every one of
+them differs from 1.0's, so 1.1 is timed with its own constraint files, never with
+those of 1.0.
 
 Check of the views
 ==================
@@ -406,9 +434,17 @@ compares with the model:
 Both sides leave out derates and uncertainty. A difference over 1 ps fails, and so does
 an arc or a pin that is missing or cannot be parsed. ``make handoff-check-fails`` edits a
 copy of the TT model (one setup value moved by 2 ps) and of the LEF (``pix_clk`` moved by
-one track) and expects the check to fail on both. The figures of the check on the
-database of run r13 are in its run record, and those of r12's database in the run
-record *h01: hand-off views of r12*.
+one track) and expects the check to fail on both. In r15:
+
+======================  ======================================================
+check, r15              result
+======================  ======================================================
+timing models           278 arcs a corner, worst difference 0.293 ps at SS,
+                        0.289 ps at TT and 0.298 ps at FF
+abstract                133 LEF pins (157 shapes) equal to the routed block
+failure case            fails on the moved setup value of ``vi_g[3]`` and on
+                        the moved ``pix_clk``, as it must
+======================  ======================================================
 
 The same target checks the hand-off constraints (``scripts/handoff_constraints_check.py``).
 No file may source a file, name a folder of the sign-off command or call its helper. For
@@ -416,32 +452,38 @@ each mode and corner, OpenSTA alone then reads the hand-off netlist, that corner
 and the written file, as the SoC would. Beside it, OpenROAD reads the final database, the
 same SPEF and the mode's constraints with the helper, as sign-off does. The worst setup
 and the worst hold slack of every port with a budget must agree within 0.5 ps, and a
-port without a timed path on either side fails. The check reports the worst slacks by
-port group:
+port without a timed path on either side fails. In r15 both sides agreed on all 1,536
+port slacks (128 ports, setup and hold, two modes, three corners) to 0.0001 ps. The check
+reports the worst slacks by port group. In the functional mode the worst setup is at SS
+and the worst hold at FF for every group:
 
-==================  ==================================
-group               ports
-==================  ==================================
-``video_in``        ``vi_*``, ``pix_rst_n``
-``video_out``       ``vo_*``
-``ring_in``         ``ring_in_*``, ``ring_rst_n``
-``ring_out``        ``ring_out_*``
-``pixel_scan_in``   ``scan_in[15:0]``
-``pixel_scan_out``  ``scan_out[15:0]``
-``ring_scan_in``    ``scan_in[16]``
-``ring_scan_out``   ``scan_out[16]``
-==================  ==================================
+==================  ==============================  ===============  ==============
+group               ports                           setup at SS,     hold at FF,
+                                                    r15 (ps)         r15 (ps)
+==================  ==============================  ===============  ==============
+``video_in``        ``vi_*``, ``pix_rst_n``         339.7            21.5
+``video_out``       ``vo_*``                        218.9            37.3
+``ring_in``         ``ring_in_*``, ``ring_rst_n``   5,049.2          30.5
+``ring_out``        ``ring_out_*``                  5,064.1          30.0
+``pixel_scan_in``   ``scan_in[15:0]``               216.0            16.9
+``pixel_scan_out``  ``scan_out[15:0]``              145.4            84.2
+``ring_scan_in``    ``scan_in[16]``                 4,550.3          42.1
+``ring_scan_out``   ``scan_out[16]``                4,514.7          78.7
+==================  ==============================  ===============  ==============
 
 ``make handoff-check-fails`` sources the helper in a copy of ``itm_func_SS.sdc`` and moves
-the output budget of ``scan_out[16]`` by 1 ps, and expects the check to fail on both. Its
-figures on the database of r13 are in the run record *h02: stand-alone hand-off
-constraints*.
+the output budget of ``scan_out[16]`` by 1 ps, and expects the check to fail on both. In
+r15 it did, with the setup slack of ``scan_out[16]`` at 4,513.690 ps written against
+4,514.690 ps.
 
-Release 1.1
-===========
+Changes in release 1.1
+======================
 
-Release 1.1, functional ECO 1 on the routed database of 1.0, is in progress and not
-released, so the figures above stay those of 1.0. For the SoC it changes the following.
+Release 1.1 is a new run of the whole flow on RTL that adds the frame-tag scrub and the
+LAST_MEAN correction and mends three defects of the RTL delivered before (run record
+*d01*). Functional ECO 1, which patched the first two changes into the routed database
+of 1.0, was never signed off and is not delivered. For the SoC, 1.1 changes the
+following.
 
 * A pause of any length without a curve build (linked mode with the host's exchange
   stopped, or blanking short enough to abandon every build) no longer needs the host to
@@ -450,33 +492,63 @@ released, so the figures above stay those of 1.0. For the SoC it changes the fol
   two statistics RAMs and changes no output or register.
 * A ``vi_sof`` at T + 286 clocks after the last ``vi_sol`` no longer reports LAST_MEAN
   (interface specification, Blanking below the minimum).
-* The die, the core, the pins and their order stay exactly as in 1.0, which sign-off's
-  ``frozen`` check holds.
-* The 19 new flops join pixel scan chain 15, which grows from 526 to 545 flops.
-* The abstract and the timing models of 1.1 are built from the ECO's database by the same
-  targets (``make eco1-handoff``, into ``build/handoff_eco1/``) and committed in
-  ``views/eco1/``; the pins and the LEF's shapes are those of 1.0, and the LEF lists the
-  supply pins before the signal pins. On the database of record e06, which is not signed
-  off (sign-off fails on router-rule markers and DRC between new and held wires), setup
-  at SS passes by 36.5 ps and hold at FF by 1.0 ps, against 41.5 ps and 2.0 ps in 1.0;
-  the clock tree's insertion at SS is 271.9 ps and its skew 64.6 ps.
+* A ring reset and a short pixel reset that meet while a committed set waits leave the
+  frames on the defaults, as the interface specification (Both resets) states. In 1.0
+  the frames could run on the committed set.
+* A frame that ends while the curve of the frame before is still being rewritten gets
+  its own build as soon as the generator is free, so the next frame runs on the curve
+  built from it, and in linked mode its HIST_READY comes. In 1.0 that frame counted only
+  as an overrun.
+* Each abandon and each overlap is an event that sets STATUS.SHORT_BLANK (LINK_LATE in
+  linked mode) again after the host has cleared it, also when no build completed in
+  between (interface specification, Status and counters). In 1.0 a cleared bit stayed 0.
+* The RTL carries no assertions. The histogram's and the RGB line buffer's, which 1.0
+  had in its RTL, are bound in by the project's testbench and armed by the first reset.
+
+The die, the core, the pin names, layers and edges, the supply straps and the list of
+views are those of 1.0. The layout is new, and so is every view. 66 pins lie elsewhere
+along their edges (Outline and pins), the constraints count from other reference pins
+(Parasitics and constraints), and the LEF's obstructions on M1 to M8 reach y = 139.874 um
+instead of 139.793 um. The views of 1.1 therefore replace those of 1.0 as a set.
+
+The clock tree's branch buffers stand at the centre of their loads, and each SRAM clock
+pin has a buffer of its own (Clocks). Against 1.0, setup at SS lost 7.9 ps and hold at SS
+3.7 ps, while hold at FF, the smallest margin, gained 4.6 ps without a clock buffer swap:
+
+=================================  ========================  ========================
+figure                             1.0, r13                  1.1, r15
+=================================  ========================  ========================
+setup slack, SS / TT / FF          +41.5 / +220.3 /          +33.6 / +227.0 /
+                                   +263.1 ps                 +271.3 ps
+hold slack, FF / TT / SS           +2.0 / +16.6 / +25.5 ps   +6.6 / +19.7 / +21.8 ps
+clock buffers swapped by the ECO   1                         0
+insertion / skew at SS, clock      285.2 / 85.0 ps           241.3 / 54.9 ps
+script with derates                (record *c02*)
+model insertion at SS              180.5 to 252.7 ps         162.2 to 212.9 ps
+mean arrival at SS                 220.4 ps                  209.0 ps
+clock-pin slew at TT               55.3 ps                   40.1 ps
+port skew, largest                 27.1 ps                   16.2 ps
+cells placed, cell area            64,494, 8,756.7 um2       64,377, 8,855.0 um2
+wire length                        288,162 um                293,977 um
+power on the workload              73.2 mW                   73.1 mW
+IR drop, worst rail                1.67%                     1.68%
+scan flip-flops                    8,880                     8,900
+=================================  ========================  ========================
 
 Known limitations
 =================
 
-* In release 1.0 the histogram bins and zone words carry an 8-bit frame tag that wraps
-  if 256 or more frames pass without a curve build (linked mode with the host's exchange
-  stopped, or blanking short enough to abandon every build). The statistics and the next
-  curve are then wrong, and the host must have every word cleared before it relies on
-  them again, for example by a pixel reset. Release 1.1 removes this (design review,
-  row 25).
-* Hold at the fast corner passes by 2.0 ps in r13, and only after the ECO has given one
-  clock leaf buffer its LVT twin, so the margin is small.
+* Hold at the fast corner passes by 6.6 ps in r15, with no clock buffer swapped, on the
+  write data of the zone statistics RAM (``u_zone_stats.write_word[44]`` to the macro's
+  ``wd_in[44]``). The path ends at an SRAM, whose view is typical only, so this margin is
+  an estimate too.
 * No clock gates are used, so the clock tree and registers draw power in every cycle.
 * The kit's SRAM views are typical only, and their power is a budget. Timing through the
   SRAMs, the power and the IR drop are therefore estimates.
-* In an RTL simulation that starts from random register values, the histogram's
-  assertion that no bin is read and written in one clock can fire before the reset has
-  acted. Simulations that start from zeros, and gate-level simulations, do not meet it.
-* The mutants drawn with a second seed reach 25 of 30, one under the bar, while the
-  default draw passes.
+* The bench runs of the overlap cases use grey frames, so they compare no pixel of a
+  frame that meets a rewrite. In linked mode the bench checks the HIST_READY of a frame
+  that ends during the rewrite about 560 clocks after the frame's end, later than the
+  interface specification's bound (run record *d01*).
+* The mutants drawn with a second seed reached 25 of 30 on the RTL of 1.0, one under the
+  bar, while the default draw passes (28 of 30 in r15). The second draw was not repeated
+  on the RTL of 1.1.
