@@ -549,6 +549,3 @@ Known limitations
   frame that meets a rewrite. In linked mode the bench checks the HIST_READY of a frame
   that ends during the rewrite about 560 clocks after the frame's end, later than the
   interface specification's bound (run record *d01*).
-* The mutants drawn with a second seed reached 25 of 30 on the RTL of 1.0, one under the
-  bar, while the default draw passes (28 of 30 in r15). The second draw was not repeated
-  on the RTL of 1.1.

@@ -8,7 +8,10 @@ of record c02. A fresh clone of commit e8f523f, with an empty build folder and a
 HOME and placed beside the project folder so that ``lock`` applies, ran ``make gds``,
 ``make handoff`` and ``signoff run signoff/itm.toml -j 8 --record``. The views and the
 recorded figures went into commit eeb2fdd with the layout pictures and documents, the
-clone was fast-forwarded to it, and ``make signoff`` ran there. It rebuilt no stage and
+clone was fast-forwarded to it, and ``make signoff`` ran there. The recorded run, which
+started beside ``make handoff``, failed only ``rebuilt`` (28 checks passed), since the
+views it compares were not yet built and committed, and it wrote the figures that the
+release run then held to. It rebuilt no stage and
 no view, since no input of theirs had changed, and ended with ``make signoff: every step
 passed``.
 
