@@ -143,9 +143,9 @@ generator gives every committed case file (`make cases-check`).
 Each lane's output is printed in one piece when the lane ends and is kept in `build/ci/`,
 and `make ci` fails when any lane fails. The flow lane takes the longest, and most of its
 time goes to global placement.
-`.ci/run` on a fresh clone of commit 0c8afb3 with an empty HOME passed in 9 min 19 s on
-this machine: the flow lane 8 min 51 s, the checks lane 8 min 30 s and the ECO lane 4 min
-50 s. An earlier machine took 16 min 51 s on commit 684f951.
+`.ci/run` on a fresh clone of commit 602ffad with an empty HOME passed in 8 min 20 s on
+this machine: the flow lane 8 min 19 s, the checks lane 7 min 35 s and the bench lane
+27 s. An earlier machine took 16 min 51 s on commit 684f951.
 
 CI's placement runs the placement stage's steps up to the scan chains
 (`flow/place_global.tcl`) and then legalizes the cells. The legalization is there for the
