@@ -67,3 +67,4 @@ The records of the runs that decided something:
    c02_clock_derate
    d01_defects
    r15_release
+   d02_owed_build

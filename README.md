@@ -182,6 +182,7 @@ the own checks 23 minutes. The abstract and the timing models are committed in
 | `bash tests/run_bench.sh` | the bench's twelve runs in Verilator, for development |
 | `make bench-checks`, `bench-seeds`, `bench-checks-fails` | every bench run with the bound assertions, from zeros or from 24 random starts, and the failure case without same-bin forwarding |
 | `make cases-check` | the case generator against the committed case files |
+| `bash tests/probe/owed_build.sh` | pin edges of a build owed to a frame that ends during the rewrite before it, a measurement outside CI (record d02) |
 | `make equiv-mutants`, `equiv-mutants-fails` | proofs that surviving mutants change no output, and the same proofs on changes that do |
 
 The checks on the placed database (`audit`, `check-floorplan`, `early` and
