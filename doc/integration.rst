@@ -497,8 +497,9 @@ following.
   the frames could run on the committed set.
 * A frame that ends while the curve of the frame before is still being rewritten gets
   its own build as soon as the generator is free, so the next frame runs on the curve
-  built from it, and in linked mode its HIST_READY comes. In 1.0 that frame counted only
-  as an overrun.
+  built from it, and in linked mode its HIST_READY comes. Its phase 2 and HIST_READY
+  then count from the end of that rewrite (interface specification, Blanking below the
+  minimum). In 1.0 that frame counted only as an overrun.
 * Each abandon and each overlap is an event that sets STATUS.SHORT_BLANK (LINK_LATE in
   linked mode) again after the host has cleared it, also when no build completed in
   between (interface specification, Status and counters). In 1.0 a cleared bit stayed 0.

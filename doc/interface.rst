@@ -134,9 +134,15 @@ From T + 65 clocks up to the minimum, the frame is accepted and its pixels and t
 correct, but the curve built from the frame before may not be ready in time. The outcome
 depends on the edge at which the rewrite of the curve RAM (phase 2) starts. That is
 T + 564 clocks after the edge that samples the frame's last ``vi_sol``, or 274 clocks
-after the edge at which its last output pixel appears if that is later. In linked mode
-phase 2 can also be held back by a late LINK_GO (see Linked mode). In both of the
-following cases STATUS.SHORT_BLANK is set, or STATUS.LINK_LATE in linked mode.
+after the edge at which its last output pixel appears if that is later. The one exception
+is a frame whose ``vi_sof`` came during the rewrite of the curve before it and whose line
+timer ends before that rewrite has ended, that is, whose last ``vi_sol`` is sampled more
+than T clocks before R, the first edge at which a ``vi_sof`` would find the curve before
+complete (see below). Its build starts only when that rewrite has ended, and its phase 2
+starts 564 clocks after R, or 274 clocks after the edge at which its last output pixel
+appears if that is later. In linked mode phase 2 can also be held back by a late LINK_GO
+(see Linked mode). In both of the following cases STATUS.SHORT_BLANK is set, or
+STATUS.LINK_LATE in linked mode.
 
 If the ``vi_sof`` is sampled before phase 2 starts, the build is abandoned and the curve
 in use is kept for the next frame. The frame before is still counted in FRAME_COUNT. Its
@@ -154,8 +160,8 @@ one-line frame).
 
 If the ``vi_sof`` is sampled at the edge at which phase 2 starts or later, the rewrite
 runs to its end, with output reads having priority. It lasts 259 clocks, plus one for each
-clock in which an output read takes the curve RAM, so a ``vi_sof`` sampled 259 clocks or
-more after phase 2 has started finds the curve complete. The first output pixels of the
+clock in which an output read takes the curve RAM. A ``vi_sof`` sampled that many clocks
+or more after phase 2 has started finds the curve complete. The first output pixels of the
 new frame can read a mix of old and new curve words only if they come before the rewrite
 ends (the order is free). The rewrite reads the zone RAM, so zone updates of the new frame
 are dropped until it ends. That frame's zone sums, maxima, mean and scene-cut decision,
@@ -393,8 +399,10 @@ The host's sequence for each frame is:
 1. In each mapper, read FRAME_COUNT and then STATUS, until FRAME_COUNT differs from the
    value read here for the last exchange and STATUS.HIST_READY is 1. HIST_READY is set
    289 pixel clocks after the line timer has ended the frame, that is T + 289 clocks
-   after the edge that samples its last ``vi_sol``, unless the rewrite of the curve
-   before is still running then.
+   after the edge that samples its last ``vi_sol``. For a frame whose line timer ends
+   while the rewrite of the curve before it still runs, HIST_READY is set 289 clocks
+   after R, the first edge at which a ``vi_sof`` would find that curve complete
+   (see Blanking below the minimum).
 2. Read OWN_CUT of both mappers.
 3. For every bin b from 0 to 127, in each mapper, write b to HIST_INDEX and, once
    STATUS.ACCESS_BUSY is 0, read HIST_OWN_HI and HIST_OWN_LO. Then write the other

@@ -410,7 +410,11 @@ phase 1 result         63:56  tag      frame index modulo 256
 =====================  =====  =======  ==========================================
 
 The generator starts when the line timer ends the frame, T clocks after its last
-``vi_sol``. It runs these steps:
+``vi_sol``, or, for a frame that ends while the rewrite of the curve before it still runs
+(its ``vi_sof`` came during that rewrite), once that rewrite has ended. Such a frame's
+steps, HIST_READY and phase 2 included, count as if its line timer had ended it at R, the
+first edge at which a ``vi_sof`` finds the curve before complete (interface
+specification, Blanking below the minimum). It runs these steps:
 
 1. Drain (24 clocks), for the statistics still in flight. The scene-cut limit is formed
    meanwhile.
@@ -455,9 +459,10 @@ c the count of the bins below b:
 In linked mode N and c use the sum of the own and the partner count of each bin. A bin
 whose partner count the host has not written in this frame counts 0 for the partner.
 
-A ``vi_sof`` before phase 2 abandons the build and keeps the old curve. One during phase 2
-lets it finish, with the output's reads first, and the new frame's zone updates are
-dropped until it ends. Both set SHORT_BLANK, or LINK_LATE in linked mode.
+A ``vi_sof`` before phase 2 abandons the build, a build still owed included, and keeps
+the old curve. One during phase 2 lets it finish, with the output's reads first, and the
+new frame's zone updates are dropped until it ends. Both set SHORT_BLANK, or LINK_LATE in
+linked mode.
 
 An abandon also stops the division of the mean, so LAST_MEAN is reported only when the
 division finished before the ``vi_sof``, which the interface specification states. In
