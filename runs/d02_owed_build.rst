@@ -22,7 +22,9 @@ the top, and plays the stimulus of ``tests/probe/owed_build_cases.py``:
 * the same in linked mode, with LINK_GO for A and B's ``vi_sof`` 600 clocks after it, as
   in ``linked_overlap``;
 * frame C (W 16, T 300, H 4, grey 700) with its ``vi_sof`` at six offsets after B's frame
-  end E_B, SHORT_BLANK cleared over the ring before it.
+  end E_B, SHORT_BLANK cleared over the ring before it;
+* frame B alone in five other shapes (4 lines at T 48, 12 lines at T 32) and offsets, so
+  that it ends two clocks and one clock before R, at R, and after R.
 
 The frame-level model refuses this stimulus (the outcome of C depends on when A's rewrite
 ended), so the bench compares nothing here. The probe prints the pin edges of ``vi_sof``,
@@ -47,6 +49,11 @@ Output
     C at E_B + 830 (edge 6279 = R + 642): overrun, SHORT_BLANK after it 1, C's output lines r=2675 r=2675 r=2675 r=2675
     C at E_B + 1010 (edge 6459 = R + 822): overrun, SHORT_BLANK after it 1, C's output lines r=2675 r=2675 r=2675 r=2675
     C at E_B + 1011 (edge 6460 = R + 823): no abandon or overrun, SHORT_BLANK after it 0, C's output lines r=2675 r=2675 r=2675 r=2675
+    B of 4 lines at T = 48, vi_sof at E_A + 677: E_B = R -2, build sampled from R + 4 = E_B + 6
+    B of 4 lines at T = 48, vi_sof at E_A + 678: E_B = R -1, build sampled from R + 4 = E_B + 5
+    B of 4 lines at T = 48, vi_sof at E_A + 680: E_B = R +17, build sampled from R + 21 = E_B + 4
+    B of 12 lines at T = 32, vi_sof at E_A + 599: E_B = R +0, build sampled from R + 4 = E_B + 4
+    B of 12 lines at T = 32, vi_sof at E_A + 600: E_B = R +1, build sampled from R + 5 = E_B + 4
 
 Reading
 =======
@@ -54,16 +61,16 @@ Reading
 * A's rewrite lasted 291 clocks, 259 and one for each of B's 32 output pixels, as the
   interface specification gives.
 * B's build counts from R as a build counts from its frame end: phase 2 at R + 564 and,
-  in linked mode, HIST_READY at R + 289, against E_A + 564 and E_A + 289 for A. Measured
-  from E_B, as the documents gave it before, phase 2 came 188 clocks later.
+  in linked mode, HIST_READY at R + 289, against E_A + 564 and E_A + 289 for A. Counted
+  from B's own frame end, phase 2 came at E_B + 752, 188 clocks after E_B + 564.
 * At the pins, a ``vi_sof`` at R + 563 abandons B's build and frame C runs on A's curve
   (1992). One at R + 564 meets B's rewrite, which finishes, and C runs on B's curve
   (2675). One at R + 823, 259 clocks after B's phase 2 started, finds B's curve complete
   and sets no SHORT_BLANK; one a clock earlier sets it.
-* The generator takes a frame end in the last clock of a rewrite as owed and one in the
-  clock after it as its own, and both builds start in the same clock. A frame whose line
-  timer ends at R - 1 or at R therefore counts from R. This is read from the RTL
-  (``itm_curve_generator``, IDLE state and ``build_owed``) and was not run.
+* A frame whose line timer ends at R - 2 or R - 1 is owed its build, and one that ends
+  at R takes it in the generator's IDLE state. Each build is sampled in the generator
+  from R + 4, as a frame's own build is from its frame end + 4. A frame that ends after R
+  counts from its own frame end.
 * Not run: an owed frame whose last output pixel comes later than R + 290, which would
   make the 274-clock term bind. The WAIT state that applies it is the same for every
   build.

@@ -36,6 +36,11 @@ run linked --linked
 for offset in 624 751 752 830 1010 1011; do
   run "c$offset" --c-offset "$offset"
 done
+# B ending just before, at or after R: its vi_sof offset after E_A, lines and T
+for shape in 677,4,48 678,4,48 680,4,48 599,12,32 600,12,32; do
+  IFS=, read -r offset lines period <<< "$shape"
+  run "b${offset}_${lines}_${period}" --b-offset "$offset" --b-lines "$lines" --b-period "$period"
+done
 
 python3 - "$out" <<'PY'
 import pathlib, re, sys
@@ -100,4 +105,12 @@ for offset in (624, 751, 752, 830, 1010, 1011):
     print(f"C at E_B + {offset} (edge {sof_c} = R + {sof_c - r_a}): "
           f"{' '.join(outcome) or 'no abandon or overrun'}, "
           f"SHORT_BLANK after it {'1' if '1' in after else '0'}, C's output lines {' '.join(o.split()[1] for o in output)}")
+
+# The build starts in the generator 4 edges after the frame end that it counts from
+for offset, lines, period in ((677, 4, 48), (678, 4, 48), (680, 4, 48), (599, 12, 32), (600, 12, 32)):
+    name = f"b{offset}_{lines}_{period}"
+    rows, end_a, end_b, delay, phase2_a, r_a = edges(name)
+    drain = first(rows, "state 2", phase2_a + delay)
+    print(f"B of {lines} lines at T = {period}, vi_sof at E_A + {offset}: E_B = R {end_b - r_a:+d}, "
+          f"build sampled from R + {drain - r_a} = E_B + {drain - end_b}")
 PY

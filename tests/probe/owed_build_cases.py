@@ -40,6 +40,10 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--linked", action="store_true")
     parser.add_argument("--c-offset", type=int, help="C's vi_sof, in clocks after B's frame end")
+    parser.add_argument("--b-offset", type=int, default=603, help="B's vi_sof, in clocks after A's frame end")
+    parser.add_argument("--b-lines", type=int, default=2, help="B's lines")
+    parser.add_argument("--b-width", type=int, default=16, help="B's valid pixels a line")
+    parser.add_argument("--b-period", type=int, default=32, help="B's line period T")
     args = parser.parse_args()
 
     case, end_a = base(args.name, args.linked)
@@ -50,7 +54,7 @@ def main():
         go = g.itm.pix_clock_of_ring(len(pins) - g.ring.RING_LATENCY - 1 + 2)
         case.frame(g.grey(584, 2, 16), 32, start=go + g.LINK_GO_OVERLAP)
     else:
-        case.frame(g.grey(584, 2, 16), 32, start=end_a + 603)
+        case.frame(g.grey(584, args.b_lines, args.b_width), args.b_period, start=end_a + args.b_offset)
     end_b = case.frame_end()
     if args.c_offset is not None:
         # SHORT_BLANK, set by B's vi_sof, is cleared before C comes
